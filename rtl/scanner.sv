@@ -1,0 +1,256 @@
+// =============================================================================
+// scanner.sv  -  Code read, table gather and block scores
+// =============================================================================
+
+module scanner (
+    input  logic          clock,
+    input  logic          reset,
+    input  logic          test_enable,
+
+    input  logic          scan_start,
+    input  logic          scan_half,
+    input  logic [10:0]   scan_length_minus_one,
+    output logic          scan_ready,
+    output logic          scan_read_last,
+
+    output logic          code_read_enable,
+    output logic          code_read_half,
+    output logic [8:0]    code_read_address,
+    input  logic [127:0]  code_read_data,
+
+    output logic          table_copy,
+    input  logic [1023:0] active_table,
+
+    output logic [3:0]    candidate_valid,
+    output logic [43:0]   candidate_score,
+    output logic [8:0]    candidate_index,
+    output logic          candidate_last
+);
+
+    localparam int LANES         = 4;
+    localparam int SUBSPACES     = 8;
+    localparam int SCORE_LATENCY = 3;
+
+    // Read stage, sampled by the code memory
+    logic         read_enable;
+    logic         read_half;
+    logic [8:0]   read_address;
+    logic         read_first;
+    logic         read_final;
+    logic [8:0]   final_word;
+    logic [1:0]   final_lane;
+    logic [8:0]   next_address;
+    logic [3:0]   read_lanes;
+
+    // Fetch stage, memory output settling
+    logic         fetch_valid;
+    logic         fetch_first;
+    logic         fetch_final;
+    logic [8:0]   fetch_word;
+    logic [3:0]   fetch_lanes;
+
+    // Code stage
+    logic         code_valid;
+    logic         code_final;
+    logic [8:0]   code_word;
+    logic [3:0]   code_lanes;
+    logic [127:0] code_register;
+    logic         code_clock;
+
+    // Gather stage
+    logic         gather_valid;
+    logic         gather_final;
+    logic [8:0]   gather_word;
+    logic [3:0]   gather_lanes;
+    logic [7:0]   gather_register [LANES][SUBSPACES];
+    logic [7:0]   gather_select   [LANES][SUBSPACES];
+    logic         gather_clock;
+
+    // Score stage
+    logic [10:0]  lane_sum        [LANES];
+    logic         score_clock;
+
+    // ------------------------------------------------------------------------
+    // Code read
+    // ------------------------------------------------------------------------
+
+    assign next_address = read_address + 9'd1;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            read_enable <= 1'b0;
+        end else if (scan_start) begin
+            read_enable <= 1'b1;
+        end else if (read_final) begin
+            read_enable <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (scan_start) begin
+            read_half    <= scan_half;
+            read_address <= 9'd0;
+            read_first   <= 1'b1;
+            read_final   <= (scan_length_minus_one[10:2] == 9'd0);
+            final_word   <= scan_length_minus_one[10:2];
+            final_lane   <= scan_length_minus_one[1:0];
+        end else if (read_enable) begin
+            read_address <= next_address;
+            read_first   <= 1'b0;
+            read_final   <= (next_address == final_word);
+        end
+    end
+
+    assign scan_ready        = !read_enable || read_final;
+    assign scan_read_last    = read_enable && read_final;
+    assign code_read_enable  = read_enable;
+    assign code_read_half    = read_half;
+    assign code_read_address = read_address;
+
+    // Lanes past the context length are never inserted
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            read_lanes[lane] = !read_final || (lane[1:0] <= final_lane);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            fetch_valid <= 1'b0;
+        end else begin
+            fetch_valid <= read_enable;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (read_enable) begin
+            fetch_first <= read_first;
+            fetch_final <= read_final;
+            fetch_word  <= read_address;
+            fetch_lanes <= read_lanes;
+        end
+    end
+
+    // The next head's table becomes active on the edge at which its first
+    // code word enters the code register, after the last gather of the
+    // previous head.
+    assign table_copy = fetch_valid && fetch_first;
+
+    // ------------------------------------------------------------------------
+    // Code register
+    // ------------------------------------------------------------------------
+
+    clock_gate u_code_gate (
+        .clock       (clock),
+        .enable      (fetch_valid),
+        .test_enable (test_enable),
+        .gated_clock (code_clock)
+    );
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            code_valid <= 1'b0;
+        end else begin
+            code_valid <= fetch_valid;
+        end
+    end
+
+    always_ff @(posedge code_clock) begin
+        if (fetch_valid) begin
+            code_register <= code_read_data;
+            code_final    <= fetch_final;
+            code_word     <= fetch_word;
+            code_lanes    <= fetch_lanes;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Gather
+    // ------------------------------------------------------------------------
+
+    clock_gate u_gather_gate (
+        .clock       (clock),
+        .enable      (code_valid),
+        .test_enable (test_enable),
+        .gated_clock (gather_clock)
+    );
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        for (genvar subspace = 0; subspace < SUBSPACES; subspace++) begin : g_subspace
+            logic [3:0] centroid;
+
+            assign centroid = code_register[32*lane + 4*subspace +: 4];
+            assign gather_select[lane][subspace] = active_table[128*subspace + 8*centroid +: 8];
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            gather_valid <= 1'b0;
+        end else begin
+            gather_valid <= code_valid;
+        end
+    end
+
+    always_ff @(posedge gather_clock) begin
+        if (code_valid) begin
+            gather_register <= gather_select;
+            gather_final    <= code_final;
+            gather_word     <= code_word;
+            gather_lanes    <= code_lanes;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Adder trees and candidate register
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_sum[lane] = 11'd0;
+            for (int subspace = 0; subspace < SUBSPACES; subspace++) begin
+                lane_sum[lane] = lane_sum[lane] + {3'd0, gather_register[lane][subspace]};
+            end
+        end
+    end
+
+    clock_gate u_score_gate (
+        .clock       (clock),
+        .enable      (gather_valid),
+        .test_enable (test_enable),
+        .gated_clock (score_clock)
+    );
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            candidate_valid <= 4'd0;
+            candidate_last  <= 1'b0;
+        end else begin
+            candidate_valid <= gather_lanes & {LANES{gather_valid}};
+            candidate_last  <= gather_valid && gather_final;
+        end
+    end
+
+    always_ff @(posedge score_clock) begin
+        if (gather_valid) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                candidate_score[11*lane +: 11] <= lane_sum[lane];
+            end
+            candidate_index <= gather_word;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Score latency
+    // ------------------------------------------------------------------------
+
+    // The memory samples a read at edge 0 and the pipeline never stalls, so
+    // the word is in the candidate register after edge SCORE_LATENCY and is
+    // seen there at the following edge.
+    assert property (
+        @(posedge clock) disable iff (reset)
+        $past(code_read_enable && !reset, SCORE_LATENCY + 1)
+        |-> (candidate_valid[0] && (candidate_index == $past(code_read_address, SCORE_LATENCY + 1)))
+    );
+
+endmodule
