@@ -1,0 +1,150 @@
+=======================
+TORNE-SAS design review
+=======================
+
+The plan was reviewed twice by reviewers who had no part in it, working
+concrete cases through it step by step. Each finding below was fixed in the
+plan, with R1 to R11 from the first review and S1 to S5 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 38 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - R1
+     - Critical
+     - The sorters were copied into the shadow lists at every head end. With
+       one bank returning no credits, both list buffers fill, the merge of
+       head 2 waits and the copy of head 3 overwrites head 2, so head 2 is
+       lost and head 3 is issued twice. A short context (L = 64) after a full
+       one does the same with no back-pressure.
+     - The copy waits until the merge of the previous head has finished, the
+       sorters hold their head until then, and a scan starts only when the
+       sorters can take it.
+     - ``test=review_r1``
+   * - R2
+     - Critical
+     - The build table was copied to the active table at the last scan word.
+       With L = 256, a late query or the first head after reset the scan used
+       a partial or stale table, and at full context the last two words of a
+       head were gathered with the next head's table.
+     - The copy is made at the edge at which the next head's first code word
+       enters the code register, the scan starts only after its build, and
+       the builder starts the following head only after the copy.
+     - ``test=review_r2``, at the ``MAC_LANES`` value that is built, since the
+       testbench cannot override a parameter
+   * - R3
+     - Critical
+     - One core copy of the configuration served up to three KV heads. A
+       commit for KV head g+2 changed the biases of g+1's builds and the L of
+       g's scans, and a commit between a frame's codebook and code beats
+       misframed the stream until reset.
+     - The configuration is snapshotted at each frame's first beat into slots
+       of the memory halves, the biases and shifts with the codebook half and
+       L with the code half and each list.
+     - ``test=review_r3``
+   * - R4
+     - Major
+     - With a toggle crossing, a ring reset after one commit looked like a new
+       commit of the cleared register (L = 1), and a core reset after two
+       commits left the core on reset values for good.
+     - A four-phase request and acknowledge, with the copy on the synchronized
+       rising request only. After a core reset the core asks again, and
+       ``stream_ready`` stays low until the copy arrives.
+     - ``test=review_r4``
+   * - R5
+     - Major
+     - Sorter entries had no valid flag and lanes past L were not masked. With
+       every table entry 0, each candidate tied with the cleared entries and
+       was dropped, giving 64 requests for block 0. With L = 5, blocks 5 to 7
+       were inserted and block 6 could be fetched.
+     - Each entry has a valid flag, an empty entry ranks below score 0, lanes
+       at index L or more are not inserted, and a list holds min(64, L)
+       entries.
+     - ``test=review_r5``
+   * - R6
+     - Major
+     - A core reset alone set the credit counters back to 4 while a bank
+       still held 4 requests, so the bank could be asked to hold 8.
+     - The staging banks are reset with ``core_rst_n``, as an integration
+       rule stated in the TORNE-SAS specification and interface.
+     - ``test=resets``, with the bank model reset with the block and a check
+       that no bank holds more than 4 requests
+   * - R7
+     - Major
+     - With synchronous-reset ready flops, ready stayed high on the first edge
+       of reset, so a beat was taken by logic that was being reset.
+     - Each reset passes a reset synchronizer on its domain's clock, and each
+       ready output is its flop ANDed with the inverted internal reset.
+     - ``test=resets``
+   * - R8
+     - Major
+     - The sorters were cleared on the edge that inserts the next head's first
+       candidate, so blocks 0 to 3 of every head were dropped at full rate.
+     - At the hand-off edge each sorter loads an empty list plus the incoming
+       candidate.
+     - ``test=cases``, with equal scores at full rate over several heads
+   * - R9
+     - Critical
+     - The first floorplan put the code macros, scanner, sorters, merge unit
+       and fetch scheduler east of the centre, about 80% density there before
+       repair against 25% in the west.
+     - Code macros moved west of centre and sorters spread between the centre
+       and the east, with a region table near 50% density.
+     - First placement, density and congestion maps per region in the run
+       record
+   * - R10
+     - Major
+     - A one-edge copy of 5,376 sorter bits into a separate merge region needed
+       three quarters of the vertical tracks across that cut.
+     - Each shadow list sits beside its sorter entries, and only the four list
+       heads reach the merge unit.
+     - Global route of the first placement, overflow and congestion around the
+       sorters in the run record
+   * - R11
+     - Minor
+     - The point at which score latency ends was unclear, and with both spare
+       edges used and the insertion counted it came to 6 cycles.
+     - Latency ends at the sorter's candidate register, and the design uses 3
+       of the 5 edges.
+     - Assertion in the scanner, with ``test=workload``
+   * - S1
+     - Critical
+     - The context length of the next frame was written into the slot of a
+       code half whose KV head was still being scanned, changing the L of
+       that head's last scans and lists.
+     - L is held in a loader register and written into the code half's slot
+       at the first code beat, which waits for that half to be free.
+     - ``test=second_review``
+   * - S2
+     - Major
+     - A core reset after a ring reset made the ring send its cleared hold
+       register, which the core took as a configuration.
+     - A ring-domain ``hold_valid`` flag is set by a load and cleared by a ring
+       reset, and the ring answers the core's need only while it is set.
+     - ``test=second_review``
+   * - S3
+     - Major
+     - After a core reset the hold register could change while the core was
+       copying it, and a load that arrived during a handshake was lost.
+     - The hold register changes only while the handshake is idle. A load
+       while busy goes into a staged register that starts another handshake,
+       and the hold data is not cleared by a ring reset.
+     - ``test=second_review``
+   * - S4
+     - Major
+     - The host could not tell which configuration a frame would use.
+     - A commit takes effect at the core copy, at most 10 ``ring_clk`` cycles
+       after the load at the instance's port, and the host holds the frame's
+       first beat until then.
+     - ``test=second_review``
+   * - S5
+     - Minor
+     - Bit 31 of a request could mean the last rank or the last request
+       issued.
+     - Bit 31 is set on the last request issued for the head.
+     - ``test=second_review``
