@@ -49,7 +49,6 @@ module stream_loader (
     logic         frame_half;
     logic [10:0]  frame_length_minus_one;
     logic [8:0]   last_word;
-    logic         first_beat;
     logic         first_code_beat;
     logic         last_codebook_beat;
     logic         last_code_beat;
@@ -59,6 +58,7 @@ module stream_loader (
     logic         next_frame_half;
     logic         next_allowed;
     logic         after_next_allowed;
+    logic         snapshot;
 
     logic [127:0] write_data;
     logic [8:0]   write_address;
@@ -92,7 +92,6 @@ module stream_loader (
     // =========================================================================
 
     assign last_word          = frame_length_minus_one[10:2];
-    assign first_beat         = !part_code && (beat_index == '0);
     assign first_code_beat    = part_code && (beat_index == '0);
     assign last_codebook_beat = !part_code && (beat_index[6:0] == 7'(LAST_CENTROID));
     assign last_code_beat     = part_code && (beat_index == last_word);
@@ -127,11 +126,11 @@ module stream_loader (
         end
     end
 
-    // Length of the frame, taken at its first beat
+    // Length of the frame, taken with its first beat
     always_ff @(posedge clock) begin
         if (reset) begin
             frame_length_minus_one <= '0;
-        end else if (accepted && first_beat) begin
+        end else if (snapshot) begin
             frame_length_minus_one <= config_length_minus_one;
         end
     end
@@ -167,6 +166,11 @@ module stream_loader (
             ready <= config_valid && next_allowed && (!ready || after_next_allowed);
         end
     end
+
+    // The configuration of a frame is the core copy in the cycle in which its
+    // first beat is taken, so the snapshot repeats at every edge that could
+    // take that beat and stops once it has been taken.
+    assign snapshot = ready && !next_part_code && (next_beat_index == '0);
 
     // =========================================================================
     // Memory writes
@@ -240,10 +244,10 @@ module stream_loader (
         logic [31:0]  shift;
         logic [10:0]  length_minus_one;
 
-        // Biases and shifts at the first beat of the frame
+        // Biases and shifts with the first beat of the frame
         clock_gate u_codebook_slot_gate (
             .clock       (clock),
-            .enable      (accepted && first_beat && (frame_half == half[0])),
+            .enable      (snapshot && (next_frame_half == half[0])),
             .test_enable (test_enable),
             .gated_clock (codebook_slot_clock)
         );
