@@ -15,9 +15,9 @@ arrival at the port register.
 Port               Dir   Width Clock        Edge   Budget
 ================== ===== ===== ============ ====== =============================
 ``core_clk``       in    1                  south
-``core_rst_n``     in    1     async        south
+``core_rst_n``     in    1     async        south  889 ps wire
 ``ring_clk``       in    1                  north
-``ring_rst_n``     in    1     async        north
+``ring_rst_n``     in    1     async        north  889 ps wire
 ``query_data``     in    256   ``core_clk`` west   356 ps
 ``query_valid``    in    1     ``core_clk`` west   356 ps
 ``query_ready``    out   1     ``core_clk`` west   356 ps
@@ -33,17 +33,19 @@ Port               Dir   Width Clock        Edge   Budget
 ``ring_out_data``  out   8     ``ring_clk`` north  5 ns
 ``ring_out_valid`` out   1     ``ring_clk`` north  5 ns
 ``ring_out_load``  out   1     ``ring_clk`` north  5 ns
-``scan_en``        in    1     per chain    south  Set in ``shift`` mode
-``scan_mode``      in    1     static       south  Static
-``scan_in``        in    16    per chain    south  Set in ``shift`` mode
-``scan_out``       out   16    per chain    south  Set in ``shift`` mode
+``scan_en``        in    1     static       south  Constant in each mode
+``scan_mode``      in    1     static       south  Constant in each mode
+``scan_in``        in    16    per chain    south  5 ns in ``shift`` mode
+``scan_out``       out   16    per chain    south  5 ns in ``shift`` mode
 ================== ===== ===== ============ ====== =============================
 
 Every data port enters or leaves through a flop placed near its pin. Inputs are
 timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs as loaded with 5 fF. In
 ``func`` mode ``scan_en`` and ``scan_mode`` are low. ``scan_out`` is tied low
 in the RTL and driven by the chains after scan insertion. Chains 0 to 14 run on
-``core_clk`` and chain 15 on ``ring_clk``.
+``core_clk`` and chain 15 on ``ring_clk``. The scan budgets of both modes are
+given in the TORNE-SAS specification, section 8.1. A reset port is
+asynchronous, and only its wire to the reset synchronizer is bounded.
 
 2 Transfers and resets
 ======================

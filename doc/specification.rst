@@ -194,8 +194,9 @@ list's length, query head, KV head sequence and L are kept with it.
 In each cycle the scheduler issues the best-ranked pending request of the
 current list whose bank holds a credit, and takes that credit. A returned
 credit pulse is registered at the port, counted at the next edge and used
-by the pick for the edge after that. Requests to one bank therefore leave in rank order, and a request
-can pass a better-ranked request whose bank has no credit. The last request
+by the pick for the edge after that. Requests to one bank therefore leave in
+rank order, and a request can pass a better-ranked request whose bank has no
+credit. The last request
 issued for a head carries the last flag. Credits saturate at
 ``BANK_CREDITS``. The cycle-level rule is given in the TORNE-SAS interface,
 section 5.
@@ -286,6 +287,9 @@ acknowledge and ``need`` each pass through a two-flop ``synchronizer``. The
 hold register is a qualified crossing, because the core copies it only while
 its synchronized request is high and its acknowledge is low, and the hold
 register cannot change during a handshake.
+The paths into the first synchronizer stages and from the hold register to
+the core copy are bounded to 889 ps, one ``core_clk`` period, and carry no hold
+check.
 
 The handshake has four phases. The ring raises the request. The core copies
 the hold register, sets ``config_valid`` and raises the acknowledge. The ring
@@ -337,7 +341,8 @@ two flops, so instance i of a ring sees it 2i cycles after the first instance.
 Each domain has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``,
 which may be asserted at any time. Each port is sampled by its domain's
 ``reset_synchronizer``, two plain flops, so the internal reset asserts and
-releases on that domain's clock. Every other flop that needs a reset uses a
+releases on that domain's clock. The wire from each reset port to its
+synchronizer is bounded to 889 ps and carries no hold check. Every other flop that needs a reset uses a
 synchronous active-high reset, because no ASAP7 scan flop has an asynchronous
 one. The flops of the synchronizers have no reset, and data flops that are
 qualified by a valid flag need none. A register group behind a clock gate
@@ -438,8 +443,21 @@ scan ports stand in the RTL with ``scan_out`` tied low.
 8.1 Scan port budgets
 ---------------------
 
-The budgets of ``scan_in``, ``scan_out`` and ``scan_en`` in ``shift`` mode are
-to be set with the shift-mode constraints.
+The figures below are those of the shift-mode and functional constraints. Each
+chain's ports give half of their clock's period to the outside, for the tester
+or the next block, and ``scan_en`` and ``scan_mode`` are constants in each
+mode.
+
+========================================== ============ ================= ================
+Ports                                      Clock        ``shift``         ``func``
+========================================== ============ ================= ================
+``scan_in[14:0]``, ``scan_out[14:0]``      ``core_clk`` 5 ns outside      444 ps outside
+``scan_in[15]``, ``scan_out[15]``          ``ring_clk`` 5 ns outside      5 ns outside
+``scan_en``, ``scan_mode``                 None         Both 1            Both 0
+========================================== ============ ================= ================
+
+The time left inside is 5 ns in ``shift`` mode for every chain, and 445 ps for
+chains 0 to 14 in ``func`` mode.
 
 9 Floorplan and clocking
 ========================
