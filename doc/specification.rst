@@ -193,14 +193,13 @@ list's length, query head, KV head sequence and L are kept with it.
 -------------------
 
 In each cycle the scheduler issues the best-ranked pending request of the
-current list whose bank holds a credit, and takes that credit. A returned
-credit pulse is registered at the port, counted at the next edge and used
-by the pick for the edge after that. Requests to one bank therefore leave in
-rank order, and a request can pass a better-ranked request whose bank has no
-credit. The last request
-issued for a head carries the last flag. Credits saturate at
-``BANK_CREDITS``. The cycle-level rule is given in the TORNE-SAS interface,
-section 5.
+current list whose bank holds a credit, and takes that credit. Requests to
+one bank therefore leave in rank order, and a request can pass a better-ranked
+request whose bank has no credit. A returned credit pulse is registered at the
+port, counted at the next edge and used by the pick for the edge after that.
+Credits saturate at ``BANK_CREDITS``. The last request issued for a head
+carries the last flag. The cycle-level rule is given in the TORNE-SAS
+interface, section 5.
 
 The credit counters are correct only if the staging banks are reset with the
 block. The integration therefore resets the banks' request queues and credit
@@ -287,10 +286,9 @@ a pending flag and the request. The core domain holds the acknowledge, the
 acknowledge and ``need`` each pass through a two-flop ``synchronizer``. The
 hold register is a qualified crossing, because the core copies it only while
 its synchronized request is high and its acknowledge is low, and the hold
-register cannot change during a handshake.
-The paths into the first synchronizer stages and from the hold register to
-the core copy are bounded to 889 ps, one ``core_clk`` period, and carry no hold
-check.
+register cannot change during a handshake. The paths into the first
+synchronizer stages and from the hold register to the core copy are bounded to
+889 ps, one ``core_clk`` period, and carry no hold check.
 
 The handshake has four phases. The ring raises the request. The core copies
 the hold register, sets ``config_valid`` and raises the acknowledge. The ring
@@ -322,10 +320,10 @@ Ring edge   Event
             earlier handshake has just risen
 1           The load finds the handshake busy and writes the staged register
 1 to 3      The core copies the earlier hold value and raises the acknowledge,
-            which passes the ring's two synchronizer stages (one edge late)
+            which passes the ring's two synchronizer stages, one edge late at worst
 4           The request falls
-5 to 7      The core lowers the acknowledge, which passes the two stages (one
-            edge late), and the handshake is idle
+5 to 7      The core lowers the acknowledge, which passes the two stages, one
+            edge late at worst, and the handshake is idle
 8           The staged register moves to the hold register, pending is set
 9           The request rises
 9 + 3.6 ns  The core copies the new configuration
@@ -343,9 +341,9 @@ Each domain has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``,
 which may be asserted at any time. Each port is sampled by its domain's
 ``reset_synchronizer``, two plain flops, so the internal reset asserts and
 releases on that domain's clock. The wire from each reset port to its
-synchronizer is bounded to 889 ps and carries no hold check. Every other flop that needs a reset uses a
-synchronous active-high reset, because no ASAP7 scan flop has an asynchronous
-one. The flops of the synchronizers have no reset, and data flops that are
+synchronizer is bounded to 889 ps and carries no hold check. Every other flop
+that needs a reset uses a synchronous active-high reset, because no ASAP7 scan
+flop has an asynchronous one. The flops of the synchronizers have no reset, and data flops that are
 qualified by a valid flag need none. A register group behind a clock gate
 opens its gate while the internal reset is high, so that the reset edge
 reaches it.
@@ -381,8 +379,9 @@ the core's ``need`` only after a new load.
 ------------------------
 
 Each reset must be low for at least four cycles of its own domain's clock,
-which is 3.6 ns for ``core_rst_n`` in ``func`` mode and 40 ns for ``ring_rst_n``. The count
-below starts at the fall of the port.
+which is 3.6 ns for ``core_rst_n`` in ``func`` mode and 40 ns for
+``ring_rst_n``. The count below starts at the fall of the port and takes its
+worst phase.
 
 ====== ===================================================================
 Edge   Event
@@ -648,8 +647,8 @@ Static IR drop           2% per rail                    To be measured          
 
 A Python reference model computes, from the stream, the queries and the ring
 beats, every table, score and list and the fetch requests of each head. The
-self-checking top-level testbench is written from the TORNE-SAS interface by
-an author other than the RTL's. It drives the ports, models the staging banks
+self-checking top-level testbench is written from the TORNE-SAS interface
+alone. It drives the ports, models the staging banks
 with their credits and their reset with ``core_rst_n``, and compares every
 fetch request with the model. Its runs are listed below.
 
