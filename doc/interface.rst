@@ -86,19 +86,18 @@ A query is 128 INT8 dimensions in four beats. Beat b holds dimensions 32b to
 Query n, counted from 0 since the core reset, is query head h = n mod 8 of KV
 head g = n / 8 (integer division).
 
-The query buffer holds one query. ``query_ready`` is high while the buffer is
-free, which is from the core reset's release until a query's fourth beat is
-taken, and again from the cycle after the build of that query has read the
-buffer for the last time. The build of query n starts once frame g's codebook
-has been loaded and the build table is free, so a query can wait in the
-buffer for a long time.
+The query buffer holds one query. After a query's fourth beat is taken, the
+buffer takes no beat of the next query until the build of the first has read
+the buffer for the last time, and ``query_ready`` is low meanwhile. The build
+of query n starts once frame g's codebook has been loaded and the build table
+is free, so a query can wait in the buffer for a long time.
 
 4 Stream port
 =============
 
 Frame g, counted from 0 since the core reset, carries KV head g. It has 128
 codebook beats followed by ceil(L/4) code beats, where L is the context length
-in force for KV head g (section 6). The beats are laid out as below.
+in force for KV head g (section 7). The beats are laid out as below.
 
 ============== ======================= =============================================
 Beat           Count                   Content
@@ -115,7 +114,9 @@ ignored. The first beat of frame g+1 follows the last code beat of frame g
 with no gap needed. Frame g is written into codebook half g mod 2 and code
 half g mod 2.
 
-``stream_ready`` is low in the cycles below, and high otherwise.
+``stream_ready`` is low in the cases below. The block can also lower it one
+beat early before a codebook or code part whose half is not yet free, so a
+source must not rely on ready staying high.
 
 * While the core is in reset, and after it until the core holds a
   configuration.
