@@ -72,22 +72,22 @@ plan, with R1 to R11 from the first review and S1 to S5 from the second.
        still held 4 requests, so the bank could be asked to hold 8.
      - The staging banks are reset with ``core_rst_n``, as an integration
        rule stated in the TORNE-SAS specification and interface.
-     - ``test=review_r6``, with the bank model reset with the block and a
-       check that no bank holds more than 4 requests, and ``test=resets``
+     - ``test=resets,seed=1``, with the bank model reset with the block and
+       a check that no bank holds more than 4 requests
    * - R7
      - Major
      - With synchronous-reset ready flops, ready stayed high on the first edge
        of reset, so a beat was taken by logic that was being reset.
      - Each reset passes a reset synchronizer on its domain's clock, and each
        ready output is its flop ANDed with the inverted internal reset.
-     - ``test=review_r7`` and ``test=resets``
+     - ``test=resets,seed=1``
    * - R8
      - Major
      - The sorters were cleared on the edge that inserts the next head's first
        candidate, so blocks 0 to 3 of every head were dropped at full rate.
      - At the hand-off edge each sorter loads an empty list plus the incoming
        candidate.
-     - ``test=review_r8``
+     - ``test=cases``, equal scores at full context, and ``test=review_r5``
    * - R9
      - Critical
      - The first floorplan put the code macros, scanner, sorters, merge unit
@@ -119,14 +119,14 @@ plan, with R1 to R11 from the first review and S1 to S5 from the second.
        that head's last scans and lists.
      - L is held in a loader register and written into the code half's slot
        at the first code beat, which waits for that half to be free.
-     - ``test=review_r3``
+     - ``test=second_review``
    * - S2
      - Major
      - A core reset after a ring reset made the ring send its cleared hold
        register, which the core took as a configuration.
      - A ring-domain ``hold_valid`` flag is set by a load and cleared by a ring
        reset, and the ring answers the core's need only while it is set.
-     - ``test=review_r4``
+     - ``test=second_review``
    * - S3
      - Major
      - After a core reset the hold register could change while the core was
@@ -134,17 +134,17 @@ plan, with R1 to R11 from the first review and S1 to S5 from the second.
      - The hold register changes only while the handshake is idle. A load
        while busy goes into a staged register that starts another handshake,
        and the hold data is not cleared by a ring reset.
-     - ``test=review_r4``
+     - ``test=second_review``
    * - S4
      - Major
      - The host could not tell which configuration a frame would use.
      - A commit takes effect at the core copy, at most 10 ``ring_clk`` cycles
        after the load at the instance's port, and the host holds the frame's
        first beat until then.
-     - ``test=review_r3``
+     - ``test=second_review``
    * - S5
      - Minor
      - Bit 31 of a request could mean the last rank or the last request
        issued.
      - Bit 31 is set on the last request issued for the head.
-     - ``test=review_r6``
+     - ``test=second_review``
