@@ -57,9 +57,11 @@ On the query and stream ports a beat is transferred at a rising edge of
 ``core_clk`` at which both valid and ready are high. The block places no rule
 on valid. A source may raise or lower it in any cycle, and only transferred
 beats count. A ready output never depends on valid in the same cycle, because
-it is a flop ANDed with the inverted internal reset. The fetch port and the
-ring have no ready. A fetch request is one cycle of ``fetch_valid``, and a ring
-beat is one cycle of ``ring_in_valid``.
+it is a flop ANDed with the inverted internal reset. A ready output can also
+fall for a cycle ahead of a condition that it anticipates, such as a full
+query buffer, so a source must not rely on ready staying high. The fetch port
+and the ring have no ready. A fetch request is one cycle of ``fetch_valid``,
+and a ring beat is one cycle of ``ring_in_valid``.
 
 2.2 Internal resets
 -------------------
@@ -114,9 +116,8 @@ ignored. The first beat of frame g+1 follows the last code beat of frame g
 with no gap needed. Frame g is written into codebook half g mod 2 and code
 half g mod 2.
 
-``stream_ready`` is low in the cases below. The block can also lower it one
-beat early before a codebook or code part whose half is not yet free, so a
-source must not rely on ready staying high.
+``stream_ready`` is low in the cases below, and it can also fall one beat
+early before a codebook or code part whose half is not yet free.
 
 * While the core is in reset, and after it until the core holds a
   configuration.

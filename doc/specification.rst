@@ -100,15 +100,18 @@ Every cell that is not plain logic sits behind a wrapper. The wrappers are
 The builder holds one query in its 1,024-bit buffer. For each of the 128
 centroids it forms the 16 products of the centroid with the query's subspace,
 adds them in a 16-input tree, adds the head's bias and the rounding constant,
-shifts and saturates. The MAC path takes three pipeline stages. With 16 lanes
-one centroid is finished per cycle, and with 8 lanes one every two cycles.
-Each result is written into the build table, and ``build_done`` rises when the
-table is complete.
+shifts and saturates. With 16 lanes one centroid is finished per cycle, and
+with 8 lanes one every two cycles. Each result is written into the build
+table, and ``build_done`` rises when the table is complete.
 
-A build takes 128 x 16 / ``MAC_LANES`` cycles plus six cycles of pipeline,
-which is 134 cycles at 16 lanes and 262 cycles at 8 lanes. A build starts
-when a query is complete, the codebook half of its KV head is loaded and the
-build table is free.
+The path from a codebook read request to a table entry has seven registers.
+They are the read request, the macro, the operand register, the products, the
+partial sums of four lane groups, the dot product with bias and rounding, and
+the shifted and saturated entry. A build therefore takes 128 x 16 /
+``MAC_LANES`` cycles of reads plus about seven cycles of pipeline, which is
+about 135 cycles at 16 lanes and 263 cycles at 8 lanes. A build starts when a
+query is complete, the codebook half of its KV head is loaded and the build
+table is free.
 
 3.2 Head schedule and hand-offs
 -------------------------------
@@ -590,7 +593,7 @@ Code read (macro output 218 ps plus 10%, route, select of four)     450 ps     O
 Gather (active table, 16 to 1 select by code)                       350 ps     One cycle
 Adder tree (eight 8-bit entries to 11 bits)                         250 ps     One cycle
 Sorter insert (broadcast to 64 comparators, select, entry)          450 ps     One cycle, never split
-MAC (8 x 8 multiply, 16-input tree, bias, shift, saturation)        1.1 ns     Three stages
+MAC (8 x 8 multiply, 16-input tree, bias, shift, saturation)        1.1 ns     Four stages
 Fetch pick (find-first over 64 entries under the credit mask)       500 ps     One cycle to the output flop
 =================================================================== ========== ================================
 
@@ -604,8 +607,8 @@ reads one word per cycle, so a scan takes 512 cycles. Scans of consecutive
 heads run back to back, so the period is 512 cycles per head, and every other
 unit must finish its share of a head within one scan.
 
-* A build of 134 cycles (16 lanes) or 262 cycles (8 lanes) runs under the scan
-  of the previous head and leaves 378 or 250 cycles spare.
+* A build of about 135 cycles (16 lanes) or 263 cycles (8 lanes) runs under
+  the scan of the previous head and leaves about 377 or 249 cycles spare.
 * The merge writes at most 64 entries, one per cycle, after the copy to the
   shadow lists, so the shadow lists are free long before the next head ends.
 * The fetch scheduler issues at most 64 requests, one per cycle, so it needs
@@ -632,7 +635,7 @@ Quantity                 Bound                          Design                  
 Utilization              56% at 1.4 to 1                206 x 147 um               9.1
 Score latency            5 edges                        3 edges                    3.3
 Cycles per head          512                            512 at full context        10.3
-Build under a scan       512 cycles                     134 or 262 cycles          3.1
+Build under a scan       512 cycles                     135 or 263 cycles          3.1
 Merge under a scan       512 cycles                     64 cycles                  10.3
 Fetch under a scan       512 cycles                     64 cycles with credits     10.3
 Core reset length        Cleared before release         4 ``core_clk`` cycles      7.3
