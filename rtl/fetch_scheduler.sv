@@ -6,12 +6,12 @@ module fetch_scheduler (
     input  logic          clock,
     input  logic          reset,
 
-    input  logic [1:0]    list_full,
-    output logic [1:0]    list_release,
-    input  logic [1407:0] list_block,
-    input  logic [11:0]   list_last_rank,
-    input  logic [5:0]    list_query_head,
-    input  logic [15:0]   list_sequence,
+    input  logic          list_full,
+    output logic          list_release,
+    input  logic [703:0]  list_block,
+    input  logic [5:0]    list_last_rank,
+    input  logic [2:0]    list_query_head,
+    input  logic [7:0]    list_sequence,
 
     input  logic [7:0]    fetch_credit,
     output logic          fetch_valid,
@@ -21,52 +21,48 @@ module fetch_scheduler (
     localparam int ENTRIES      = 64;
     localparam int BANKS        = 8;
     localparam int BANK_CREDITS = 4;
+    localparam int GROUP_SIZE   = 8;
+    localparam int GROUPS       = ENTRIES / GROUP_SIZE;
 
     // List being drained
-    logic                draining;
-    logic                read_buffer;
-    logic [ENTRIES-1:0]  pending;
-    logic [6:0]          pending_count;
-    logic [10:0]         block       [ENTRIES];
-    logic [5:0]          last_rank;
-    logic [2:0]          query_head;
-    logic [7:0]          sequence_number;
+    logic                    draining;
+    logic [ENTRIES-1:0]      pending;
+    logic [6:0]              pending_count;
+    logic [10:0]             block        [ENTRIES];
 
     // Credits
-    logic [BANKS-1:0]    credit_in;
-    logic [2:0]          credit_count [BANKS];
-    logic [BANKS-1:0]    has_credit;
+    logic [BANKS-1:0]        credit_in;
+    logic [BANK_CREDITS-1:0] credit_level [BANKS];
+    logic [BANKS-1:0]        has_credit;
 
     // Pick
-    logic [ENTRIES-1:0]  eligible;
-    logic [ENTRIES-1:0]  lower_eligible;
-    logic [ENTRIES-1:0]  pick;
-    logic                issue;
-    logic                issue_last;
-    logic [10:0]         pick_block;
-    logic [5:0]          pick_rank;
-    logic [BANKS-1:0]    pick_bank;
+    logic [ENTRIES-1:0]      eligible;
+    logic [GROUPS-1:0]       group_eligible;
+    logic [GROUPS-1:0]       lower_group;
+    logic [ENTRIES-1:0]      lower_eligible;
+    logic [ENTRIES-1:0]      pick;
+    logic                    issue;
+    logic                    issue_last;
+    logic [10:0]             pick_block;
+    logic [5:0]              pick_rank;
+    logic [BANKS-1:0]        pick_bank;
 
     // Output registers
-    logic                valid_register;
+    logic                    valid_register;
 
     // ------------------------------------------------------------------------
     // Current list
     // ------------------------------------------------------------------------
 
     for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_block
-        assign block[rank] = read_buffer ? list_block[11*(ENTRIES + rank) +: 11] : list_block[11*rank +: 11];
+        assign block[rank] = list_block[11*rank +: 11];
     end
-
-    assign last_rank       = read_buffer ? list_last_rank[11:6]  : list_last_rank[5:0];
-    assign query_head      = read_buffer ? list_query_head[5:3]  : list_query_head[2:0];
-    assign sequence_number = read_buffer ? list_sequence[15:8]   : list_sequence[7:0];
 
     always_ff @(posedge clock) begin
         if (reset) begin
             draining <= 1'b0;
         end else if (!draining) begin
-            draining <= list_full[read_buffer];
+            draining <= list_full && !list_release;
         end else if (issue_last) begin
             draining <= 1'b0;
         end
@@ -74,27 +70,18 @@ module fetch_scheduler (
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            read_buffer <= 1'b0;
-        end else if (issue_last) begin
-            read_buffer <= !read_buffer;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            list_release <= 2'b00;
+            list_release <= 1'b0;
         end else begin
-            list_release[0] <= issue_last && !read_buffer;
-            list_release[1] <= issue_last && read_buffer;
+            list_release <= issue_last;
         end
     end
 
     always_ff @(posedge clock) begin
         if (!draining) begin
             for (int rank = 0; rank < ENTRIES; rank++) begin
-                pending[rank] <= (rank[5:0] <= last_rank);
+                pending[rank] <= (rank[5:0] <= list_last_rank);
             end
-            pending_count <= {1'b0, last_rank} + 7'd1;
+            pending_count <= {1'b0, list_last_rank} + 7'd1;
         end else if (issue) begin
             pending       <= pending & ~pick;
             pending_count <= pending_count - 7'd1;
@@ -106,34 +93,69 @@ module fetch_scheduler (
     // ------------------------------------------------------------------------
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_has_credit
-        assign has_credit[bank] = (credit_count[bank] != 3'd0);
+        assign has_credit[bank] = credit_level[bank][0];
     end
 
     for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_eligible
-        assign eligible[rank] = pending[rank] && has_credit[block[rank][2:0]];
+        assign eligible[rank] = draining && pending[rank] && has_credit[block[rank][2:0]];
     end
 
-    assign lower_eligible[0] = 1'b0;
-
-    for (genvar rank = 1; rank < ENTRIES; rank++) begin : g_lower
-        assign lower_eligible[rank] = lower_eligible[rank-1] || eligible[rank-1];
+    // Two-level find-first, eight groups of eight ranks, to keep the pick
+    // in logarithmic depth
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group_any
+        assign group_eligible[group] = |eligible[GROUP_SIZE*group +: GROUP_SIZE];
     end
 
-    assign pick       = eligible & ~lower_eligible;
-    assign issue      = draining && (eligible != '0);
-    assign issue_last = issue && (pending_count == 7'd1);
+    assign lower_group[0] = 1'b0;
 
-    always_comb begin
-        pick_block = 11'd0;
-        pick_rank  = 6'd0;
-        for (int rank = 0; rank < ENTRIES; rank++) begin
-            pick_block = pick_block | ({11{pick[rank]}} & block[rank]);
-            pick_rank  = pick_rank | ({6{pick[rank]}} & rank[5:0]);
+    for (genvar group = 1; group < GROUPS; group++) begin : g_lower_group
+        assign lower_group[group] = |group_eligible[group-1:0];
+    end
+
+    for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_lower
+        localparam int GROUP = rank / GROUP_SIZE;
+        localparam int FIRST = GROUP * GROUP_SIZE;
+
+        if (rank == FIRST) begin : g_first
+            assign lower_eligible[rank] = lower_group[GROUP];
+        end else begin : g_other
+            assign lower_eligible[rank] = lower_group[GROUP] || (|eligible[rank-1:FIRST]);
         end
     end
 
+    assign pick       = eligible & ~lower_eligible;
+    assign issue      = (group_eligible != '0);
+    assign issue_last = issue && (pending_count == 7'd1);
+
+    // One-hot select as reductions, which map to balanced trees
+    for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : g_pick_block
+        logic [ENTRIES-1:0] column;
+
+        for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_column
+            assign column[rank] = block[rank][bit_index];
+        end
+
+        assign pick_block[bit_index] = |(pick & column);
+    end
+
+    for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_pick_rank
+        logic [ENTRIES-1:0] column;
+
+        for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_column
+            assign column[rank] = rank[bit_index];
+        end
+
+        assign pick_rank[bit_index] = |(pick & column);
+    end
+
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_pick_bank
-        assign pick_bank[bank] = issue && (pick_block[2:0] == bank[2:0]);
+        logic [ENTRIES-1:0] column;
+
+        for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_column
+            assign column[rank] = (block[rank][2:0] == bank[2:0]);
+        end
+
+        assign pick_bank[bank] = |(pick & column);
     end
 
     // ------------------------------------------------------------------------
@@ -148,14 +170,16 @@ module fetch_scheduler (
         end
     end
 
+    // Each counter is a thermometer code, bit k set while more than k
+    // credits are held, so the pick reads bit 0 straight from a flop.
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit
         always_ff @(posedge clock) begin
             if (reset) begin
-                credit_count[bank] <= 3'(BANK_CREDITS);
+                credit_level[bank] <= '1;
             end else if (pick_bank[bank] && !credit_in[bank]) begin
-                credit_count[bank] <= credit_count[bank] - 3'd1;
-            end else if (!pick_bank[bank] && credit_in[bank] && (credit_count[bank] != 3'(BANK_CREDITS))) begin
-                credit_count[bank] <= credit_count[bank] + 3'd1;
+                credit_level[bank] <= {1'b0, credit_level[bank][BANK_CREDITS-1:1]};
+            end else if (!pick_bank[bank] && credit_in[bank]) begin
+                credit_level[bank] <= {credit_level[bank][BANK_CREDITS-2:0], 1'b1};
             end
         end
     end
@@ -174,7 +198,7 @@ module fetch_scheduler (
 
     always_ff @(posedge clock) begin
         if (issue) begin
-            fetch_data <= {issue_last, 3'b000, sequence_number, pick_rank, query_head, pick_block};
+            fetch_data <= {issue_last, 3'b000, list_sequence, pick_rank, list_query_head, pick_block};
         end
     end
 

@@ -51,11 +51,9 @@ module lut_table (
             end
         end
 
-        // Copy at the hand-off
+        // Copy at the hand-off, enabled by the clock gate alone
         always_ff @(posedge active_clock[subspace]) begin
-            if (table_copy) begin
-                active_entry <= build_entry;
-            end
+            active_entry <= build_entry;
         end
 
         for (genvar centroid = 0; centroid < CENTROIDS; centroid++) begin : g_entry

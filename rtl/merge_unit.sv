@@ -19,16 +19,15 @@ module merge_unit (
     input  logic [35:0]    head_index,
     output logic [3:0]     shadow_pop,
 
-    output logic [1:0]     list_full,
-    input  logic [1:0]     list_release,
-    output logic [1407:0]  list_block,
-    output logic [11:0]    list_last_rank,
-    output logic [5:0]     list_query_head,
-    output logic [15:0]    list_sequence
+    output logic           list_full,
+    input  logic           list_release,
+    output logic [703:0]   list_block,
+    output logic [5:0]     list_last_rank,
+    output logic [2:0]     list_query_head,
+    output logic [7:0]     list_sequence
 );
 
     localparam int LANES       = 4;
-    localparam int BUFFERS     = 2;
     localparam int ENTRIES     = 64;
     localparam int GATE_GROUPS = 4;
     localparam int GROUP_SIZE  = ENTRIES / GATE_GROUPS;
@@ -38,7 +37,6 @@ module merge_unit (
     logic [2:0]   merge_query_head;
     logic [7:0]   merge_sequence;
     logic [5:0]   merge_rank;
-    logic         merge_buffer;
     logic         merge_enable;
 
     // Head compare
@@ -51,15 +49,23 @@ module merge_unit (
     // Write stage
     logic         write_valid;
     logic         write_last;
-    logic         write_buffer;
     logic [5:0]   write_rank;
     logic [10:0]  write_block;
+
+    // Fill buffer, written by the merge
+    logic         fill_full;
+    logic [5:0]   fill_last_rank;
+    logic [2:0]   fill_query_head;
+    logic [7:0]   fill_sequence;
+
+    // Drain buffer, read by the fetch scheduler
+    logic         drain_load;
 
     // ------------------------------------------------------------------------
     // Merge control
     // ------------------------------------------------------------------------
 
-    assign merge_enable = shadow_busy && !list_full[merge_buffer];
+    assign merge_enable = shadow_busy && !fill_full;
     assign merge_finish = merge_enable && (merge_rank == merge_last_rank);
 
     always_ff @(posedge clock) begin
@@ -69,14 +75,6 @@ module merge_unit (
             shadow_busy <= 1'b1;
         end else if (merge_finish) begin
             shadow_busy <= 1'b0;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        if (reset) begin
-            merge_buffer <= 1'b0;
-        end else if (merge_finish) begin
-            merge_buffer <= !merge_buffer;
         end
     end
 
@@ -153,7 +151,6 @@ module merge_unit (
     always_ff @(posedge clock) begin
         if (merge_enable) begin
             write_last   <= merge_finish;
-            write_buffer <= merge_buffer;
             write_rank   <= merge_rank;
             write_block  <= winner_block;
         end
@@ -163,50 +160,85 @@ module merge_unit (
     // List buffers
     // ------------------------------------------------------------------------
 
-    for (genvar buffer = 0; buffer < BUFFERS; buffer++) begin : g_buffer
-        always_ff @(posedge clock) begin
-            if (reset) begin
-                list_full[buffer] <= 1'b0;
-            end else if (write_valid && write_last && (write_buffer == buffer[0])) begin
-                list_full[buffer] <= 1'b1;
-            end else if (list_release[buffer]) begin
-                list_full[buffer] <= 1'b0;
-            end
+    // The merge fills one buffer and the fetch scheduler reads the other,
+    // which takes a whole list at once when it is empty. The scheduler thus
+    // reads fixed registers and needs no buffer select in its pick.
+    assign drain_load = fill_full && !list_full;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            fill_full <= 1'b0;
+        end else if (write_valid && write_last) begin
+            fill_full <= 1'b1;
+        end else if (drain_load) begin
+            fill_full <= 1'b0;
         end
+    end
 
-        always_ff @(posedge clock) begin
-            if (merge_finish && (merge_buffer == buffer[0])) begin
-                list_last_rank[6*buffer +: 6]  <= merge_last_rank;
-                list_query_head[3*buffer +: 3] <= merge_query_head;
-                list_sequence[8*buffer +: 8]   <= merge_sequence;
-            end
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            list_full <= 1'b0;
+        end else if (drain_load) begin
+            list_full <= 1'b1;
+        end else if (list_release) begin
+            list_full <= 1'b0;
         end
+    end
 
-        for (genvar group = 0; group < GATE_GROUPS; group++) begin : g_group
-            logic        group_enable;
-            logic        group_clock;
-            logic [10:0] entry [GROUP_SIZE];
+    always_ff @(posedge clock) begin
+        if (merge_finish) begin
+            fill_last_rank  <= merge_last_rank;
+            fill_query_head <= merge_query_head;
+            fill_sequence   <= merge_sequence;
+        end
+    end
 
-            assign group_enable = write_valid && (write_buffer == buffer[0]) && (write_rank[5:4] == group[1:0]);
+    always_ff @(posedge clock) begin
+        if (drain_load) begin
+            list_last_rank  <= fill_last_rank;
+            list_query_head <= fill_query_head;
+            list_sequence   <= fill_sequence;
+        end
+    end
 
-            clock_gate u_gate (
-                .clock       (clock),
-                .enable      (group_enable),
-                .test_enable (test_enable),
-                .gated_clock (group_clock)
-            );
+    for (genvar group = 0; group < GATE_GROUPS; group++) begin : g_group
+        logic        fill_enable;
+        logic        fill_clock;
+        logic        drain_clock;
+        logic [10:0] fill_entry  [GROUP_SIZE];
+        logic [10:0] drain_entry [GROUP_SIZE];
 
-            always_ff @(posedge group_clock) begin
-                for (int slot = 0; slot < GROUP_SIZE; slot++) begin
-                    if (group_enable && (write_rank[3:0] == slot[3:0])) begin
-                        entry[slot] <= write_block;
-                    end
+        assign fill_enable = write_valid && (write_rank[5:4] == group[1:0]);
+
+        clock_gate u_fill_gate (
+            .clock       (clock),
+            .enable      (fill_enable),
+            .test_enable (test_enable),
+            .gated_clock (fill_clock)
+        );
+
+        clock_gate u_drain_gate (
+            .clock       (clock),
+            .enable      (drain_load),
+            .test_enable (test_enable),
+            .gated_clock (drain_clock)
+        );
+
+        always_ff @(posedge fill_clock) begin
+            for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+                if (fill_enable && (write_rank[3:0] == slot[3:0])) begin
+                    fill_entry[slot] <= write_block;
                 end
             end
+        end
 
-            for (genvar slot = 0; slot < GROUP_SIZE; slot++) begin : g_slot
-                assign list_block[11*(ENTRIES*buffer + GROUP_SIZE*group + slot) +: 11] = entry[slot];
-            end
+        // Whole-list copy, enabled by the clock gate alone
+        always_ff @(posedge drain_clock) begin
+            drain_entry <= fill_entry;
+        end
+
+        for (genvar slot = 0; slot < GROUP_SIZE; slot++) begin : g_slot
+            assign list_block[11*(GROUP_SIZE*group + slot) +: 11] = drain_entry[slot];
         end
     end
 

@@ -155,13 +155,12 @@ module scanner (
         end
     end
 
+    // Stage registers behind clock gates load without an enable of their own
     always_ff @(posedge code_clock) begin
-        if (fetch_valid) begin
-            code_register <= code_read_data;
-            code_final    <= fetch_final;
-            code_word     <= fetch_word;
-            code_lanes    <= fetch_lanes;
-        end
+        code_register <= code_read_data;
+        code_final    <= fetch_final;
+        code_word     <= fetch_word;
+        code_lanes    <= fetch_lanes;
     end
 
     // ------------------------------------------------------------------------
@@ -193,12 +192,10 @@ module scanner (
     end
 
     always_ff @(posedge gather_clock) begin
-        if (code_valid) begin
-            gather_register <= gather_select;
-            gather_final    <= code_final;
-            gather_word     <= code_word;
-            gather_lanes    <= code_lanes;
-        end
+        gather_register <= gather_select;
+        gather_final    <= code_final;
+        gather_word     <= code_word;
+        gather_lanes    <= code_lanes;
     end
 
     // ------------------------------------------------------------------------
@@ -232,12 +229,10 @@ module scanner (
     end
 
     always_ff @(posedge score_clock) begin
-        if (gather_valid) begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                candidate_score[11*lane +: 11] <= lane_sum[lane];
-            end
-            candidate_index <= gather_word;
+        for (int lane = 0; lane < LANES; lane++) begin
+            candidate_score[11*lane +: 11] <= lane_sum[lane];
         end
+        candidate_index <= gather_word;
     end
 
     // ------------------------------------------------------------------------

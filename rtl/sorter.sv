@@ -52,8 +52,12 @@ module sorter #(
 
     // Compare with the broadcast candidate
     // An empty entry ranks below every score, so the valid entries form a
-    // prefix and ranks_above is a thermometer code.
-    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_compare
+    // prefix and ranks_above is a thermometer code. At the hand-off entry 0
+    // takes the candidate and the other entries become empty, whatever
+    // scores they load.
+    assign ranks_above[0] = entry_valid[0] && !handoff && (entry_score[0] >= candidate_score);
+
+    for (genvar entry = 1; entry < ENTRIES; entry++) begin : g_compare
         assign ranks_above[entry] = entry_valid[entry] && (entry_score[entry] >= candidate_score);
     end
 
@@ -77,22 +81,27 @@ module sorter #(
         end
 
         always_comb begin
-            if (handoff) begin
-                next_valid[entry] = (entry == 0) && candidate_valid;
-                next_score[entry] = candidate_score;
-                next_index[entry] = candidate_index;
-            end else if (ranks_above[entry]) begin
-                next_valid[entry] = entry_valid[entry];
+            if (ranks_above[entry]) begin
                 next_score[entry] = entry_score[entry];
                 next_index[entry] = entry_index[entry];
             end else if (above_previous) begin
-                next_valid[entry] = 1'b1;
                 next_score[entry] = candidate_score;
                 next_index[entry] = candidate_index;
             end else begin
-                next_valid[entry] = previous_valid;
                 next_score[entry] = previous_score;
                 next_index[entry] = previous_index;
+            end
+        end
+
+        always_comb begin
+            if (handoff) begin
+                next_valid[entry] = (entry == 0) && candidate_valid;
+            end else if (ranks_above[entry]) begin
+                next_valid[entry] = entry_valid[entry];
+            end else if (above_previous) begin
+                next_valid[entry] = 1'b1;
+            end else begin
+                next_valid[entry] = previous_valid;
             end
         end
     end
@@ -149,22 +158,18 @@ module sorter #(
             .gated_clock (shadow_clock[group])
         );
 
+        // The clock gates open only for a candidate, a hand-off, a pop or
+        // the reset, so the registers load their next value without an
+        // enable of their own.
         always_ff @(posedge entry_clock[group]) begin
             for (int slot = 0; slot < GROUP_ENTRIES; slot++) begin
                 if (reset) begin
                     valid_q[slot] <= 1'b0;
-                end else if (candidate_valid || handoff) begin
+                end else begin
                     valid_q[slot] <= next_valid[group*GROUP_ENTRIES + slot];
                 end
-            end
-        end
-
-        always_ff @(posedge entry_clock[group]) begin
-            for (int slot = 0; slot < GROUP_ENTRIES; slot++) begin
-                if (candidate_valid) begin
-                    score_q[slot] <= next_score[group*GROUP_ENTRIES + slot];
-                    index_q[slot] <= next_index[group*GROUP_ENTRIES + slot];
-                end
+                score_q[slot] <= next_score[group*GROUP_ENTRIES + slot];
+                index_q[slot] <= next_index[group*GROUP_ENTRIES + slot];
             end
         end
 
@@ -172,18 +177,11 @@ module sorter #(
             for (int slot = 0; slot < GROUP_ENTRIES; slot++) begin
                 if (reset) begin
                     shadow_valid_q[slot] <= 1'b0;
-                end else if (shadow_pop || handoff) begin
+                end else begin
                     shadow_valid_q[slot] <= next_shadow_valid[group*GROUP_ENTRIES + slot];
                 end
-            end
-        end
-
-        always_ff @(posedge shadow_clock[group]) begin
-            for (int slot = 0; slot < GROUP_ENTRIES; slot++) begin
-                if (shadow_pop || handoff) begin
-                    shadow_score_q[slot] <= next_shadow_score[group*GROUP_ENTRIES + slot];
-                    shadow_index_q[slot] <= next_shadow_index[group*GROUP_ENTRIES + slot];
-                end
+                shadow_score_q[slot] <= next_shadow_score[group*GROUP_ENTRIES + slot];
+                shadow_index_q[slot] <= next_shadow_index[group*GROUP_ENTRIES + slot];
             end
         end
 
