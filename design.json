@@ -21,17 +21,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "torne_sas_tb",
-    "files": ["tb/torne_sas_reference.sv", "tb/staging_banks.sv", "tb/torne_sas_tb.sv"],
+    "files": [
+      "tb/torne_sas_reference.sv",
+      "tb/staging_banks.sv",
+      "tb/torne_sas_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 30,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -42,15 +66,31 @@
       "+test=review_r4",
       "+test=review_r5",
       "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=second_review"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/torne_sas_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_head", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_head",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -41,6 +41,7 @@ module staging_banks
             if (checking && request_valid) begin
                 bank = int'(request_data[2:0]);
                 due[bank].push_back(cycle + longint'($urandom_range(delay_maximum, delay_minimum)));
+                if (due[bank].size() > most_held) most_held = due[bank].size();
                 if (due[bank].size() > BANK_CREDITS) begin
                     fail($sformatf("staging bank %0d holds %0d requests", bank, due[bank].size()));
                 end
@@ -52,7 +53,6 @@ module staging_banks
                     credit[b] = 1'b1;
                 end
                 held[b] = due[b].size();
-                if (held[b] > most_held) most_held = held[b];
             end
             credit = credit | spurious;
         end

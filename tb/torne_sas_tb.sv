@@ -75,6 +75,7 @@ module torne_sas_tb;
     // =========================================================================
 
     bit         checking = 1'b0;
+    bit         verbose = 1'b0;
     int         bank_delay_minimum = 0;
     int         bank_delay_maximum = 0;
     logic [7:0] bank_withhold = '0;
@@ -164,7 +165,7 @@ module torne_sas_tb;
         load_sample_time = $realtime - RING_PERIOD;
         latest_settle = load_sample_time + RING_LATENCY;
         if (settle_time < latest_settle) settle_time = latest_settle;
-        cfg_ambiguous = 1'b0;
+        if (ring_rst_n) cfg_ambiguous = 1'b0;
         hold_valid_model = 1'b1;
         core_may_have_config = 1'b1;
         loads_taken++;
@@ -172,9 +173,9 @@ module torne_sas_tb;
 
     // A ring reset inside a transfer leaves either configuration in the core
     function automatic void ring_reset_asserted();
-        if ($realtime < latest_settle + 2.0 * RING_PERIOD && core_may_have_config) begin
+        if ($realtime < settle_time && core_may_have_config) begin
+            cfg_alternative = ($realtime >= latest_settle) ? cfg_latest : cfg_before_load;
             cfg_ambiguous = 1'b1;
-            cfg_alternative = cfg_before_load;
         end
     endfunction
 
@@ -359,6 +360,9 @@ module torne_sas_tb;
     longint head_last_cycle [$];
     bit     bit31_case_armed = 1'b0;
     int     bit31_case_seen = 0;
+    int     requests_checked = 0;
+    int     lists_checked = 0;
+    int     core_resets_seen = 0;
 
     function automatic void clear_core_state();
         for (int g = 0; g < MAX_GROUPS; g++) groups[g] = null;
@@ -479,12 +483,18 @@ module torne_sas_tb;
             end
             head_pending--;
             head_started = 1'b1;
+            requests_checked++;
             if (head_pending == 0) begin
                 if (bit31_case_armed && fetch_data[19:14] == 6'd62) bit31_case_seen++;
                 bit31_case_armed = 1'b0;
+                if (verbose && grp.candidates == 2 && h == HEADS - 1) begin
+                    $display("%0.1f ns: KV head %0d kept configuration %s", $realtime, g,
+                             (grp.alive[0] && grp.alive[1]) ? "old or new, alike" : grp.alive[0] ? "new" : "old");
+                end
                 grp.last_request_cycle[h] = core_cycle;
                 head_last_cycle.push_back(core_cycle);
                 lists_done++;
+                lists_checked++;
                 head_current++;
                 head_started = 1'b0;
                 head_prepared = 1'b0;
@@ -546,6 +556,7 @@ module torne_sas_tb;
             // Reset entry and release
             if (in_reset) begin
                 if (!core_reset_previous) begin
+                    core_resets_seen++;
                     core_reset_time = $realtime;
                     cfg_ambiguous = 1'b0;
                 end
@@ -1069,6 +1080,8 @@ module torne_sas_tb;
         send_config(centred_config(128));
         wait_settled();
         core_cycles(20);
+        stream_pause_beat = -1;
+        while (frame_next < 1) @(negedge core_clk);
 
         // Commit between the codebook and code beats of frame 1
         stream_pause_beat = 128;
@@ -1112,7 +1125,9 @@ module torne_sas_tb;
     // R4: single-domain resets around the configuration crossing
     // -------------------------------------------------------------------------
 
-    // Variants: 0 ring alone, 1 core alone, 2 both released together, 3 core inside the ring reset
+    // Variants: 0 ring alone, 1 core alone, 2 both released together, 3 core inside the ring reset.
+    // In variant 3 the core reset starts after the ring's request has been cleared, because a request
+    // still high at the core's release is copied again, which leaves the outcome open.
     task automatic apply_resets(int variant);
         case (variant)
             0: ring_reset(4);
@@ -1123,6 +1138,7 @@ module torne_sas_tb;
                     ring_reset(4);
                     begin
                         while (!ring_sync_second) @(negedge core_clk);
+                        @(posedge ring_clk);
                         core_reset(4);
                     end
                 join
@@ -1151,6 +1167,7 @@ module torne_sas_tb;
         // Ring reset alone after two commits
         send_config(centred_config(32));
         send_config(centred_config(24));
+        wait_settled();
         ring_reset(4);
         wait_ring_release();
         frames_allowed = 3;
@@ -1200,6 +1217,8 @@ module torne_sas_tb;
                     queries_allowed = 8;
                 end
                 apply_resets(variant);
+                if (verbose) $display("%0.1f ns: transfer cycle %0d, reset variant %0d, core may hold a configuration %b, ambiguous %b",
+                                      $realtime, k, variant, core_may_have_config, cfg_ambiguous);
                 if (!core_may_have_config) send_config(new_biases(base));
                 if (variant == 0) begin
                     frames_allowed = frame_next + 1 + int'(frame_beat != 0 || stream_presenting);
@@ -1256,7 +1275,7 @@ module torne_sas_tb;
 
         // Core reset at each beat of a query, valid held high
         for (int k = 0; k < 8; k++) begin
-            for (int i = 0; i < 20000 && !(query_presenting && query_beat == k % 4 && !core_sync_second); i++) begin
+            for (int i = 0; i < 20000 && !(query_beat == k % 4 && query_next > 0 && !core_sync_second); i++) begin
                 @(negedge core_clk);
             end
             core_reset(4 + k / 4);
@@ -1266,10 +1285,10 @@ module torne_sas_tb;
 
         // Core reset at each phase of a stream frame, valid held high
         foreach (phases[p]) begin
-            for (int i = 0; i < 20000 && !(stream_presenting && frame_beat == phases[p] && !core_sync_second); i++) begin
+            for (int i = 0; i < 20000 && !(frame_beat == phases[p] && first_beat_pending == (phases[p] == 0) && !core_sync_second); i++) begin
                 @(negedge core_clk);
             end
-            if (!(stream_presenting && frame_beat == phases[p])) fail($sformatf("stream beat %0d was never offered", phases[p]));
+            if (frame_beat != phases[p]) fail($sformatf("stream beat %0d was never reached", phases[p]));
             core_reset(4);
             wait_core_release();
             core_cycles(100);
@@ -1558,6 +1577,8 @@ module torne_sas_tb;
     int    watchdog_us = 60;
 
     task automatic finish_bench();
+        $display("checked %0d requests in %0d lists, %0d core resets, %0d loads, %0d ring cycles",
+                 requests_checked, lists_checked, core_resets_seen, loads_taken, ring_cycle);
         $display("staging banks: most requests held by one bank %0d", banks.most_held);
         if (failures == 0) $display("BENCH PASS");
         else $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
@@ -1568,6 +1589,7 @@ module torne_sas_tb;
         if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.889;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        verbose = $test$plusargs("verbose");
         void'($urandom(seed));
         for (int g = 0; g < MAX_GROUPS; g++) group_mode[g] = MODE_RANDOM;
         for (int b = 0; b < BANKS; b++) count[b] = BANK_CREDITS;
