@@ -96,8 +96,16 @@ module fetch_scheduler (
         assign has_credit[bank] = credit_level[bank][0];
     end
 
+    // The bank decode is static during a list, so the credits enter
+    // through one AND-OR level
     for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_eligible
-        assign eligible[rank] = draining && pending[rank] && has_credit[block[rank][2:0]];
+        logic [BANKS-1:0] bank_select;
+
+        for (genvar bank = 0; bank < BANKS; bank++) begin : g_decode
+            assign bank_select[bank] = (block[rank][2:0] == bank[2:0]);
+        end
+
+        assign eligible[rank] = pending[rank] && (|(bank_select & has_credit));
     end
 
     // Two-level find-first, eight groups of eight ranks, to keep the pick
@@ -124,7 +132,7 @@ module fetch_scheduler (
     end
 
     assign pick       = eligible & ~lower_eligible;
-    assign issue      = (group_eligible != '0);
+    assign issue      = draining && (group_eligible != '0);
     assign issue_last = issue && (pending_count == 7'd1);
 
     // One-hot select as reductions, which map to balanced trees
@@ -155,7 +163,7 @@ module fetch_scheduler (
             assign column[rank] = (block[rank][2:0] == bank[2:0]);
         end
 
-        assign pick_bank[bank] = |(pick & column);
+        assign pick_bank[bank] = draining && (|(pick & column));
     end
 
     // ------------------------------------------------------------------------

@@ -202,13 +202,18 @@ module scanner (
     // Adder trees and candidate register
     // ------------------------------------------------------------------------
 
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            lane_sum[lane] = 11'd0;
-            for (int subspace = 0; subspace < SUBSPACES; subspace++) begin
-                lane_sum[lane] = lane_sum[lane] + {3'd0, gather_register[lane][subspace]};
-            end
+    // Balanced tree of three adder levels per lane
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_adder_tree
+        logic [8:0]  pair_sum [4];
+        logic [9:0]  quad_sum [2];
+
+        for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+            assign pair_sum[pair] = {1'b0, gather_register[lane][2*pair]} + {1'b0, gather_register[lane][2*pair+1]};
         end
+
+        assign quad_sum[0]    = {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
+        assign quad_sum[1]    = {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
+        assign lane_sum[lane] = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
     end
 
     clock_gate u_score_gate (
