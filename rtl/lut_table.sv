@@ -53,7 +53,9 @@ module lut_table (
 
         // Copy at the hand-off, enabled by the clock gate alone
         always_ff @(posedge active_clock[subspace]) begin
-            active_entry <= build_entry;
+            for (int centroid = 0; centroid < CENTROIDS; centroid++) begin
+                active_entry[centroid] <= build_entry[centroid];
+            end
         end
 
         for (genvar centroid = 0; centroid < CENTROIDS; centroid++) begin : g_entry

@@ -234,7 +234,9 @@ module merge_unit (
 
         // Whole-list copy, enabled by the clock gate alone
         always_ff @(posedge drain_clock) begin
-            drain_entry <= fill_entry;
+            for (int slot = 0; slot < GROUP_SIZE; slot++) begin
+                drain_entry[slot] <= fill_entry[slot];
+            end
         end
 
         for (genvar slot = 0; slot < GROUP_SIZE; slot++) begin : g_slot

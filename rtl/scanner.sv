@@ -192,7 +192,11 @@ module scanner (
     end
 
     always_ff @(posedge gather_clock) begin
-        gather_register <= gather_select;
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int subspace = 0; subspace < SUBSPACES; subspace++) begin
+                gather_register[lane][subspace] <= gather_select[lane][subspace];
+            end
+        end
         gather_final    <= code_final;
         gather_word     <= code_word;
         gather_lanes    <= code_lanes;
@@ -249,8 +253,8 @@ module scanner (
     // seen there at the following edge.
     assert property (
         @(posedge clock) disable iff (reset)
-        $past(code_read_enable && !reset, SCORE_LATENCY + 1)
-        |-> (candidate_valid[0] && (candidate_index == $past(code_read_address, SCORE_LATENCY + 1)))
+        !$past(code_read_enable && !reset, SCORE_LATENCY + 1)
+        || (candidate_valid[0] && (candidate_index == $past(code_read_address, SCORE_LATENCY + 1)))
     );
 
 endmodule
