@@ -42,12 +42,12 @@ module scanner (
     logic [8:0]   next_address;
     logic [3:0]   read_lanes;
 
-    // Fetch stage, memory output settling
-    logic         fetch_valid;
-    logic         fetch_first;
-    logic         fetch_final;
-    logic [8:0]   fetch_word;
-    logic [3:0]   fetch_lanes;
+    // Memory stage, macro output valid
+    logic         memory_valid;
+    logic         memory_first;
+    logic         memory_final;
+    logic [8:0]   memory_word;
+    logic [3:0]   memory_lanes;
 
     // Code stage
     logic         code_valid;
@@ -116,25 +116,25 @@ module scanner (
 
     always_ff @(posedge clock) begin
         if (reset) begin
-            fetch_valid <= 1'b0;
+            memory_valid <= 1'b0;
         end else begin
-            fetch_valid <= read_enable;
+            memory_valid <= read_enable;
         end
     end
 
     always_ff @(posedge clock) begin
         if (read_enable) begin
-            fetch_first <= read_first;
-            fetch_final <= read_final;
-            fetch_word  <= read_address;
-            fetch_lanes <= read_lanes;
+            memory_first <= read_first;
+            memory_final <= read_final;
+            memory_word  <= read_address;
+            memory_lanes <= read_lanes;
         end
     end
 
     // The next head's table becomes active on the edge at which its first
     // code word enters the code register, after the last gather of the
     // previous head.
-    assign table_copy = fetch_valid && fetch_first;
+    assign table_copy = memory_valid && memory_first;
 
     // ------------------------------------------------------------------------
     // Code register
@@ -142,7 +142,7 @@ module scanner (
 
     clock_gate u_code_gate (
         .clock       (clock),
-        .enable      (fetch_valid),
+        .enable      (memory_valid),
         .test_enable (test_enable),
         .gated_clock (code_clock)
     );
@@ -151,16 +151,16 @@ module scanner (
         if (reset) begin
             code_valid <= 1'b0;
         end else begin
-            code_valid <= fetch_valid;
+            code_valid <= memory_valid;
         end
     end
 
     // Stage registers behind clock gates load without an enable of their own
     always_ff @(posedge code_clock) begin
         code_register <= code_read_data;
-        code_final    <= fetch_final;
-        code_word     <= fetch_word;
-        code_lanes    <= fetch_lanes;
+        code_final    <= memory_final;
+        code_word     <= memory_word;
+        code_lanes    <= memory_lanes;
     end
 
     // ------------------------------------------------------------------------
@@ -197,9 +197,9 @@ module scanner (
                 gather_register[lane][subspace] <= gather_select[lane][subspace];
             end
         end
-        gather_final    <= code_final;
-        gather_word     <= code_word;
-        gather_lanes    <= code_lanes;
+        gather_final <= code_final;
+        gather_word  <= code_word;
+        gather_lanes <= code_lanes;
     end
 
     // ------------------------------------------------------------------------

@@ -19,42 +19,42 @@ module sorter (
     output logic [8:0]  shadow_head_index
 );
 
-    localparam int ENTRIES        = 64;
-    localparam int SCORE_BITS     = 11;
-    localparam int INDEX_BITS     = 9;
-    localparam int ENTRY_GROUPS   = 8;
-    localparam int GROUP_ENTRIES  = ENTRIES / ENTRY_GROUPS;
-    localparam int STORED         = ENTRIES - 2;
+    localparam int ENTRIES       = 64;
+    localparam int SCORE_BITS    = 11;
+    localparam int INDEX_BITS    = 9;
+    localparam int ENTRY_GROUPS  = 8;
+    localparam int GROUP_ENTRIES = ENTRIES / ENTRY_GROUPS;
+    localparam int STORED        = ENTRIES - 2;
 
     // Sorter entries, entry 0 the best
-    logic                  entry_valid       [ENTRIES];
-    logic [SCORE_BITS-1:0] entry_score       [ENTRIES];
-    logic [INDEX_BITS-1:0] entry_index       [ENTRIES];
-    logic [ENTRIES-1:0]    ranks_above;
-    logic                  next_valid        [ENTRIES];
-    logic [SCORE_BITS-1:0] next_score        [ENTRIES];
-    logic [INDEX_BITS-1:0] next_index        [ENTRIES];
-    logic                  entry_enable;
+    logic                    entry_valid  [ENTRIES];
+    logic [SCORE_BITS-1:0]   entry_score  [ENTRIES];
+    logic [INDEX_BITS-1:0]   entry_index  [ENTRIES];
+    logic [ENTRIES-1:0]      ranks_above;
+    logic                    next_valid   [ENTRIES];
+    logic [SCORE_BITS-1:0]   next_score   [ENTRIES];
+    logic [INDEX_BITS-1:0]   next_index   [ENTRIES];
+    logic                    entry_enable;
     logic [ENTRY_GROUPS-1:0] entry_clock;
 
     // Shadow list: head and second registers, the rest stored whole
-    logic                  head_valid;
-    logic [SCORE_BITS-1:0] head_score;
-    logic [INDEX_BITS-1:0] head_index;
-    logic                  second_valid;
-    logic [SCORE_BITS-1:0] second_score;
-    logic [INDEX_BITS-1:0] second_index;
-    logic [STORED-1:0]     stored_valid;
-    logic [SCORE_BITS-1:0] stored_score      [STORED];
-    logic [INDEX_BITS-1:0] stored_index      [STORED];
-    logic [STORED-1:0]     read_pointer;
-    logic                  read_valid;
-    logic [SCORE_BITS-1:0] read_score;
-    logic [INDEX_BITS-1:0] read_index;
-    logic                  stored_enable;
-    logic                  stored_clock;
-    logic                  list_enable;
-    logic                  list_clock;
+    logic                    head_valid;
+    logic [SCORE_BITS-1:0]   head_score;
+    logic [INDEX_BITS-1:0]   head_index;
+    logic                    second_valid;
+    logic [SCORE_BITS-1:0]   second_score;
+    logic [INDEX_BITS-1:0]   second_index;
+    logic [STORED-1:0]       stored_valid;
+    logic [SCORE_BITS-1:0]   stored_score [STORED];
+    logic [INDEX_BITS-1:0]   stored_index [STORED];
+    logic [STORED-1:0]       read_pointer;
+    logic                    read_valid;
+    logic [SCORE_BITS-1:0]   read_score;
+    logic [INDEX_BITS-1:0]   read_index;
+    logic                    stored_enable;
+    logic                    stored_clock;
+    logic                    list_enable;
+    logic                    list_clock;
 
     // ------------------------------------------------------------------------
     // Insertion
