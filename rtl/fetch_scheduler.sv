@@ -37,9 +37,12 @@ module fetch_scheduler (
 
     // Pick
     logic [ENTRIES-1:0]      eligible;
-    logic [GROUPS-1:0]       group_eligible;
-    logic [GROUPS-1:0]       lower_group;
-    logic [ENTRIES-1:0]      lower_eligible;
+    logic [GROUPS-1:0]       group_any;
+    logic [GROUPS-1:0]       group_pick;
+    logic [ENTRIES-1:0]      group_first;
+    logic [10:0]             group_block  [GROUPS];
+    logic [2:0]              group_offset [GROUPS];
+    logic [BANKS-1:0]        group_bank   [GROUPS];
     logic [ENTRIES-1:0]      pick;
     logic                    issue;
     logic                    issue_last;
@@ -108,62 +111,106 @@ module fetch_scheduler (
         assign eligible[rank] = pending[rank] && (|(bank_select & has_credit));
     end
 
-    // Two-level find-first, eight groups of eight ranks, to keep the pick
-    // in logarithmic depth
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group_any
-        assign group_eligible[group] = |eligible[GROUP_SIZE*group +: GROUP_SIZE];
-    end
+    // Two-level pick over eight groups of eight ranks. Each group finds and
+    // selects its own first eligible rank while the groups are ranked, so
+    // only an 8:1 select follows the group ranking.
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [GROUP_SIZE-1:0] group_eligible;
+        logic [GROUP_SIZE-1:0] first;
+        logic [10:0]           first_block;
+        logic [2:0]            first_offset;
+        logic [BANKS-1:0]      first_bank;
 
-    assign lower_group[0] = 1'b0;
+        assign group_eligible = eligible[GROUP_SIZE*group +: GROUP_SIZE];
+        assign group_any[group] = |group_eligible;
 
-    for (genvar group = 1; group < GROUPS; group++) begin : g_lower_group
-        assign lower_group[group] = |group_eligible[group-1:0];
-    end
+        assign first[0] = group_eligible[0];
 
-    for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_lower
-        localparam int GROUP = rank / GROUP_SIZE;
-        localparam int FIRST = GROUP * GROUP_SIZE;
-
-        if (rank == FIRST) begin : g_first
-            assign lower_eligible[rank] = lower_group[GROUP];
-        end else begin : g_other
-            assign lower_eligible[rank] = lower_group[GROUP] || (|eligible[rank-1:FIRST]);
+        for (genvar slot = 1; slot < GROUP_SIZE; slot++) begin : g_first
+            assign first[slot] = group_eligible[slot] && !(|group_eligible[slot-1:0]);
         end
+
+        for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : g_first_block
+            logic [GROUP_SIZE-1:0] column;
+
+            for (genvar slot = 0; slot < GROUP_SIZE; slot++) begin : g_column
+                assign column[slot] = block[GROUP_SIZE*group + slot][bit_index];
+            end
+
+            assign first_block[bit_index] = |(first & column);
+        end
+
+        for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_first_offset
+            logic [GROUP_SIZE-1:0] column;
+
+            for (genvar slot = 0; slot < GROUP_SIZE; slot++) begin : g_column
+                assign column[slot] = slot[bit_index];
+            end
+
+            assign first_offset[bit_index] = |(first & column);
+        end
+
+        for (genvar bank = 0; bank < BANKS; bank++) begin : g_first_bank
+            logic [GROUP_SIZE-1:0] column;
+
+            for (genvar slot = 0; slot < GROUP_SIZE; slot++) begin : g_column
+                assign column[slot] = (block[GROUP_SIZE*group + slot][2:0] == bank[2:0]);
+            end
+
+            assign first_bank[bank] = |(first & column);
+        end
+
+        assign group_first[GROUP_SIZE*group +: GROUP_SIZE] = first;
+        assign group_block[group]                          = first_block;
+        assign group_offset[group]                         = first_offset;
+        assign group_bank[group]                           = first_bank;
     end
 
-    assign pick       = eligible & ~lower_eligible;
-    assign issue      = draining && (group_eligible != '0);
+    assign group_pick[0] = group_any[0];
+
+    for (genvar group = 1; group < GROUPS; group++) begin : g_group_pick
+        assign group_pick[group] = group_any[group] && !(|group_any[group-1:0]);
+    end
+
+    for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_pick
+        assign pick[rank] = group_first[rank] && group_pick[rank / GROUP_SIZE];
+    end
+
+    assign issue      = draining && (group_any != '0);
     assign issue_last = issue && (pending_count == 7'd1);
 
-    // One-hot select as reductions, which map to balanced trees
+    // Final 8:1 selects as reductions, which map to balanced trees
     for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : g_pick_block
-        logic [ENTRIES-1:0] column;
+        logic [GROUPS-1:0] column;
 
-        for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_column
-            assign column[rank] = block[rank][bit_index];
+        for (genvar group = 0; group < GROUPS; group++) begin : g_column
+            assign column[group] = group_block[group][bit_index];
         end
 
-        assign pick_block[bit_index] = |(pick & column);
+        assign pick_block[bit_index] = |(group_pick & column);
     end
 
-    for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_pick_rank
-        logic [ENTRIES-1:0] column;
+    for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_pick_rank
+        logic [GROUPS-1:0] offset_column;
+        logic [GROUPS-1:0] group_column;
 
-        for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_column
-            assign column[rank] = rank[bit_index];
+        for (genvar group = 0; group < GROUPS; group++) begin : g_column
+            assign offset_column[group] = group_offset[group][bit_index];
+            assign group_column[group]  = group[bit_index];
         end
 
-        assign pick_rank[bit_index] = |(pick & column);
+        assign pick_rank[bit_index]     = |(group_pick & offset_column);
+        assign pick_rank[bit_index + 3] = |(group_pick & group_column);
     end
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_pick_bank
-        logic [ENTRIES-1:0] column;
+        logic [GROUPS-1:0] column;
 
-        for (genvar rank = 0; rank < ENTRIES; rank++) begin : g_column
-            assign column[rank] = (block[rank][2:0] == bank[2:0]);
+        for (genvar group = 0; group < GROUPS; group++) begin : g_column
+            assign column[group] = group_bank[group][bank];
         end
 
-        assign pick_bank[bank] = draining && (|(pick & column));
+        assign pick_bank[bank] = draining && (|(group_pick & column));
     end
 
     // ------------------------------------------------------------------------
