@@ -93,6 +93,21 @@ def directed_groups(generator):
                                         [15, 15, 14, 12, 10, 11, 13, 15], 64)
     groups.append(model.Group(configuration, extremes, random_codes(generator), queries))
 
+    # Best blocks crowded into one lane
+    for length, lane in ((400, 1), (150, 3)):
+        codebook = [[(8 + 8 * (c % 8)) if c % 16 < 8 else -(8 + 8 * (c % 8))] * 16 for c in range(128)]
+        codes = []
+        for block in range(model.BLOCKS_MAX):
+            word = 0
+            for s in range(model.SUBSPACES):
+                nibble = generator.randrange(8) + (0 if block % 4 == lane else 8)
+                word |= nibble << (4 * s)
+            codes.append(word)
+        queries = [[generator.randint(1, 2) if h % 2 == 0 else generator.randint(-2, -1) for _ in range(128)]
+                   for h in range(8)]
+        configuration = model.Configuration([1024 + generator.randint(-300, 300) for _ in range(8)], [3] * 8, length)
+        groups.append(model.Group(configuration, codebook, codes, queries))
+
     # Long context with a partial last beat
     groups.append(model.Group(centred_configuration(generator, 1001), random_codebook(generator),
                               random_codes(generator), [random_vector(generator, 128) for _ in range(8)]))

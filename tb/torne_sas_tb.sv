@@ -15,6 +15,7 @@ module torne_sas_tb;
     localparam int MODE_SMALL_QUERY = 2;
     localparam int MODE_TIES        = 3;
     localparam int MODE_DIRECTED    = 4;
+    localparam int MODE_LANE        = 5;
 
     // =========================================================================
     // Ports and design
@@ -126,7 +127,7 @@ module torne_sas_tb;
     // Internal reset models
     // =========================================================================
 
-    // Two-flop samplers of the reset ports, as the specification states
+    // Two-flop samplers of the reset ports
     bit core_sync_first = 1'b1;
     bit core_sync_second = 1'b1;
     bit ring_sync_first = 1'b1;
@@ -287,6 +288,10 @@ module torne_sas_tb;
             end
             return;
         end
+        if (mode == MODE_LANE) begin
+            fill_lane_group(grp, g % 4);
+            return;
+        end
         for (int c = 0; c < CENTROIDS; c++) begin
             for (int d = 0; d < 16; d++) begin
                 grp.codebook[c][8 * d +: 8] = (mode == MODE_TIES) ? random_byte(-2, 2) : 8'($urandom);
@@ -303,6 +308,28 @@ module torne_sas_tb;
                     MODE_TIES:        grp.query[h][8 * d +: 8] = random_byte(-3, 3);
                     default:          grp.query[h][8 * d +: 8] = 8'($urandom);
                 endcase
+            end
+        end
+    endfunction
+
+    // Blocks of one lane use centroids 0 to 7 and the others 8 to 15, so with a query of one sign
+    // the best blocks of a head all come from one sorter, and with the other sign from the other three
+    function automatic void fill_lane_group(kv_group grp, int lane);
+        logic [3:0] nibble;
+        for (int c = 0; c < CENTROIDS; c++) begin
+            for (int d = 0; d < 16; d++) begin
+                grp.codebook[c][8 * d +: 8] = (c % 16 < 8) ? 8'(8 + 8 * (c % 8)) : 8'(-(8 + 8 * (c % 8)));
+            end
+        end
+        for (int block = 0; block < BLOCKS_MAX; block++) begin
+            for (int s = 0; s < 8; s++) begin
+                nibble = 4'($urandom_range(7));
+                grp.codes[block][4 * s +: 4] = (block % 4 == lane) ? nibble : nibble + 4'd8;
+            end
+        end
+        for (int h = 0; h < HEADS; h++) begin
+            for (int d = 0; d < 128; d++) begin
+                grp.query[h][8 * d +: 8] = (h % 2 == 0) ? random_byte(1, 2) : random_byte(-2, -1);
             end
         end
     endfunction
@@ -866,6 +893,13 @@ module torne_sas_tb;
         return with_length(value, length);
     endfunction
 
+    function automatic configuration_t lane_config(int length);
+        configuration_t value;
+        value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        for (int h = 0; h < HEADS; h++) value = with_head(value, h, 1024 + int'($urandom_range(600)) - 300, 3);
+        return with_length(value, length);
+    endfunction
+
     function automatic configuration_t new_biases(configuration_t value);
         configuration_t result;
         result = centred_config(config_length(value));
@@ -1250,6 +1284,16 @@ module torne_sas_tb;
         run_group(centred_config(64), MODE_TIES, 20000);
         run_group(fixed_config(1024, 32767, 0), MODE_SMALL_QUERY, 20000);
         run_group(wild_config(5), MODE_RANDOM, 20000);
+
+        // The best blocks crowd into one sorter, which empties before the merge ends
+        run_group(lane_config(256), MODE_LANE, 20000);
+        run_group(lane_config(2048), MODE_LANE, 20000);
+        run_group(lane_config(140), MODE_LANE, 20000);
+        run_group(lane_config(150), MODE_LANE, 20000);
+        run_group(lane_config(300), MODE_LANE, 20000);
+        run_group(lane_config(1000), MODE_LANE, 20000);
+        run_group(lane_config(90), MODE_LANE, 20000);
+        run_group(lane_config(260), MODE_LANE, 20000);
         wait_drained(30000);
     endtask
 
@@ -1415,11 +1459,12 @@ module torne_sas_tb;
             if (choice < 30) length = int'($urandom_range(64, 1));
             else if (choice < 88) length = int'($urandom_range(600, 65));
             else length = BLOCKS_MAX;
-            choice = int'($urandom_range(9));
+            choice = int'($urandom_range(11));
             mode = (choice == 7) ? MODE_ZERO_QUERY : (choice == 8) ? MODE_SMALL_QUERY
-                 : (choice == 9) ? MODE_TIES : MODE_RANDOM;
+                 : (choice == 9) ? MODE_TIES : (choice >= 10) ? MODE_LANE : MODE_RANDOM;
             core_cycles(int'($urandom_range(300)));
-            run_group(($urandom_range(2) == 0) ? wild_config(length) : centred_config(length), mode, 40000);
+            if (mode == MODE_LANE) run_group(lane_config(length), mode, 40000);
+            else run_group(($urandom_range(2) == 0) ? wild_config(length) : centred_config(length), mode, 40000);
         end
         wait_drained(80000);
         running = 1'b0;
