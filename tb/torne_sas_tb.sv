@@ -1286,14 +1286,11 @@ module torne_sas_tb;
         run_group(wild_config(5), MODE_RANDOM, 20000);
 
         // The best blocks crowd into one sorter, which empties before the merge ends
-        run_group(lane_config(256), MODE_LANE, 20000);
-        run_group(lane_config(2048), MODE_LANE, 20000);
-        run_group(lane_config(140), MODE_LANE, 20000);
+        for (int i = 0; i < 4; i++) run_group(lane_config(1024), MODE_LANE, 20000);
         run_group(lane_config(150), MODE_LANE, 20000);
-        run_group(lane_config(300), MODE_LANE, 20000);
-        run_group(lane_config(1000), MODE_LANE, 20000);
+        run_group(lane_config(140), MODE_LANE, 20000);
         run_group(lane_config(90), MODE_LANE, 20000);
-        run_group(lane_config(260), MODE_LANE, 20000);
+        run_group(lane_config(300), MODE_LANE, 20000);
         wait_drained(30000);
     endtask
 
