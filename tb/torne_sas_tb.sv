@@ -1285,12 +1285,17 @@ module torne_sas_tb;
         run_group(fixed_config(1024, 32767, 0), MODE_SMALL_QUERY, 20000);
         run_group(wild_config(5), MODE_RANDOM, 20000);
 
-        // The best blocks crowd into one sorter, which empties before the merge ends
+        // The best blocks crowd into one sorter, which empties before the merge ends, in places
+        // with its last eight entries only partly filled
         for (int i = 0; i < 4; i++) run_group(lane_config(1024), MODE_LANE, 20000);
         run_group(lane_config(150), MODE_LANE, 20000);
         run_group(lane_config(140), MODE_LANE, 20000);
         run_group(lane_config(90), MODE_LANE, 20000);
         run_group(lane_config(300), MODE_LANE, 20000);
+        run_group(lane_config(230), MODE_LANE, 20000);
+        run_group(lane_config(237), MODE_LANE, 20000);
+        run_group(lane_config(245), MODE_LANE, 20000);
+        run_group(lane_config(253), MODE_LANE, 20000);
         wait_drained(30000);
     endtask
 
