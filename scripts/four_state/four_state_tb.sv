@@ -216,6 +216,8 @@ module four_state_tb;
     initial begin
         #((IDLE_CYCLES + 2 * TRAFFIC_LIMIT + TAIL_CYCLES) * CORE_PERIOD + 100 * RING_PERIOD);
         report("time limit reached with traffic not taken");
+        $display("four_state: %0d core cycles and %0d ring cycles checked, %0d fetch requests, %0d ring bytes out",
+                 core_checked, ring_checked, fetch_count, ring_count);
         $display("four_state: FAIL with %0d errors", errors);
         $finish;
     end
