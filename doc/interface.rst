@@ -71,6 +71,9 @@ through two flops of its own domain's clock. With the port driven between
 edges, the internal reset is high after the second rising edge after the port
 falls, and low after the second rising edge after the port rises. Each reset
 must be held low for at least four cycles of its own clock.
+At power-up both resets are low with both clocks running, and ``core_rst_n``
+must stay low until ``ring_rst_n`` has been low for at least four ``ring_clk``
+cycles, so that the ring's request is cleared before the core can copy.
 
 While a domain's internal reset is high, no port of that domain takes a
 transfer. The ready outputs are low, ``fetch_valid`` is low, ring beats and

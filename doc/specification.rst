@@ -419,6 +419,17 @@ below.
   synchronized acknowledge to fall before it is idle.
 * The staging banks are reset with ``core_rst_n`` on ``core_clk``.
 
+7.4 Power-up
+------------
+
+At power-up the ring flops hold random values until the ring reset has acted,
+and a random request could make the core copy an uninitialized hold register.
+Both resets must therefore be low at power-up, with both clocks running, and
+``core_rst_n`` must stay low until ``ring_rst_n`` has been low for at least
+four ``ring_clk`` cycles. The ring reset then clears the request before the
+core leaves its reset, and the core's synchronizer has followed it. Later
+resets of either domain need no order.
+
 8 Modes and scan
 ================
 
