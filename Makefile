@@ -5,7 +5,8 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-FLOW_HOME ?= /opt/orfs/flow
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 BUILD     := build/torne_sas
 LOGS      := $(BUILD)/logs
 REPORTS   := $(BUILD)/reports
@@ -28,7 +29,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD  := BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
              openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: all flow synth floorplan place reports ci-flow check-floorplan early clean-flow FORCE
+.PHONY: all flow synth floorplan place reports ci-flow check-floorplan check-floorplan-fails early clean-flow FORCE
 
 all: flow
 
@@ -91,10 +92,12 @@ place: $(BUILD)/8_legal.odb
 # =============================================================================
 
 $(REPORTS)/placed.stamp: $(BUILD)/8_legal.stamp FORCE
-	$(call stamp,flow/report_placed.tcl $(COMMON) constraints/func.sdc $(BUILD)/8_legal.stamp,)
+	$(call stamp,flow/report_placed.tcl flow/placed_maps.tcl flow/placed_images.py $(COMMON) constraints/func.sdc $(BUILD)/8_legal.stamp,)
 
 $(REPORTS)/placed_timing.rpt: $(REPORTS)/placed.stamp | $(BUILD)/8_legal.odb
 	$(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(LOGS)/report_placed.log
+	$(OPENROAD) flow/placed_maps.tcl 2>&1 | tee $(LOGS)/placed_maps.log
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/placed_images.py $(BUILD)
 
 reports: $(REPORTS)/placed_timing.rpt
 
@@ -109,8 +112,15 @@ $(REPORTS)/ci_checks.log: $(REPORTS)/placed.stamp | $(BUILD)/8_legal.odb
 	@if grep -E '^\[WARNING STA-' $@.new; then echo "ci-flow: the constraints warn"; exit 1; fi
 	mv $@.new $@
 
-check-floorplan: $(BUILD)/8_legal.odb
+check-floorplan: $(BUILD)/8_legal.odb $(BUILD)/5_pdn.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The check must fail on a placed design broken on purpose
+check-floorplan-fails: $(BUILD)/8_legal.odb $(BUILD)/5_pdn.odb
+	$(OPENROAD) tests/cases/floorplan_mutation.tcl
+	if CHECK_DB=$(BUILD)/mutated.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_fails.log; \
+	then echo "check_floorplan passed a broken design"; exit 1; fi
+	grep -E '^FAIL' $(LOGS)/check_floorplan_fails.log
 
 early: $(BUILD)/8_legal.odb
 	signoff run signoff/torne_sas.toml --early $(BUILD)/8_legal.odb --out build/signoff/early

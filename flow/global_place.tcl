@@ -1,0 +1,18 @@
+# =============================================================================
+# global_place.tcl  -  Timing-driven global placement
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 5_pdn
+read_functional_constraints
+
+# Cells fill about half of the free area; a target density just above that
+# spreads the sorters instead of packing them against the code macros
+global_placement \
+    -timing_driven \
+    -density       0.52 \
+    -pad_left      1 \
+    -pad_right     1
+
+save_stage 6_place

@@ -1,0 +1,172 @@
+# =============================================================================
+# scan_stitch.tcl  -  Sixteen scan chains stitched by location
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 6_place
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Scan flops by clock
+# =============================================================================
+
+set flops(core_clk) {}
+set flops(ring_clk) {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set clock [clock_source [$inst findITerm CLK]]
+        if {![info exists flops($clock)]} {
+            error "scan_stitch: [$inst getName] is clocked by '$clock'"
+        }
+        lappend flops($clock) $inst
+    }
+}
+
+# A synchronizer's second stage follows its first stage in the chain, so that
+# the first stage feeds nothing but the second and no chain ends on it. The
+# second stage is found by its connection, since synthesis names it after the
+# synchronizer's output.
+proc second_stage {first} {
+    set nets [list [[$first findITerm QN] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    return $inst
+                }
+                if {([string match INV* $master] || [string match BUF* $master]) && [$iterm isInputSignal]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    error "scan_stitch: [$first getName] has no second stage"
+}
+
+set followers {}
+foreach clock {core_clk ring_clk} {
+    foreach inst $flops($clock) {
+        if {[string match *first_stage* [$inst getName]]} {
+            dict set followers [$inst getName] [second_stage $inst]
+        }
+    }
+}
+set seconds {}
+dict for {first second} $followers {
+    lappend seconds [$second getName]
+}
+puts "Scan stitch: [dict size $followers] synchronizer stages kept in pairs"
+
+# Ordering units {x y instances}, a synchronizer pair counting as one
+proc units {insts} {
+    global followers seconds
+    set found {}
+    foreach inst $insts {
+        set name [$inst getName]
+        if {$name in $seconds} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set members [list $inst]
+        if {[dict exists $followers $name]} {
+            lappend members [dict get $followers $name]
+        }
+        lappend found [list $x $y $members]
+    }
+    return $found
+}
+
+# =============================================================================
+# Chain order
+# =============================================================================
+
+# Each chain runs north through the west half of its strip and back south
+# through the east half, so that both ends lie near its pins on the south edge
+proc loop_order {units} {
+    set by_x [lsort -integer -index 0 $units]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
+    set order {}
+    foreach unit [concat $west $east] {
+        lappend order {*}[lindex $unit 2]
+    }
+    return $order
+}
+
+set core_units [lsort -integer -index 0 [units $flops(core_clk)]]
+set strips 15
+set count  [llength $core_units]
+for {set chain 0} {$chain < $strips} {incr chain} {
+    set first [expr {$chain * $count / $strips}]
+    set last  [expr {($chain + 1) * $count / $strips - 1}]
+    set chains($chain) [loop_order [lrange $core_units $first $last]]
+}
+set chains(15) [loop_order [units $flops(ring_clk)]]
+
+# =============================================================================
+# Stitching
+# =============================================================================
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {inst} {
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+        $output connect $net
+    }
+    return $net
+}
+
+for {set chain 0} {$chain < 16} {incr chain} {
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach inst $chains($chain) {
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst]
+    }
+
+    # The output port leaves its tie cell for the last flop of the chain
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    $scan_out disconnect
+    $scan_out connect $previous
+
+    set last [lindex $chains($chain) end]
+    puts [format "Scan chain %2d: %5d flops on %s, ends on %s" $chain [llength $chains($chain)] \
+        [expr {$chain < 15 ? "core_clk" : "ring_clk"}] [$last getName]]
+}
+
+# Tie cells and nets left with nothing to drive
+foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+        set net [[lindex [$inst getITerms] 0] getNet]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+}
+
+save_stage 7_stitch
