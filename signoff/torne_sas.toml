@@ -23,6 +23,43 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets set by the project
+# ------------------------------------------------------------------------------
+
+# Scan ports get half of each chain's clock period outside: 444 ps against
+# core_clk in func (chain 15, on ring_clk, has 5 ns in the SDC), 5 ns in shift
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Shift mode keeps the functional budgets of the data ports
+[[timing.port]]
+name      = ["query_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name      = ["stream_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = ["fetch_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
