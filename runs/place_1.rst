@@ -84,5 +84,7 @@ filled to the same density as the open rows.
   outlines. OpenROAD's save_image fails without a display (GUI-0078).
 - The early sign-off run failed ``sdc`` only because the scan ports and the
   shift-mode data ports had no budget in the configuration; those entries were
-  added afterwards. lock, placement, constrained and exceptions passed.
+  added afterwards. lock, placement, constrained and exceptions passed. Run
+  again on the same placement with those entries, it gave SIGNOFF PARTIAL
+  with all five checks passed (76,826 timed endpoints, 20 exceptions).
 - Hold, clock tree, routing and DRC were not run.
