@@ -3,7 +3,7 @@
 // =============================================================================
 
 module torne_sas #(
-    parameter int MAC_LANES = 16
+    parameter int MAC_LANES = 8
 ) (
     input  logic         core_clk,
     input  logic         core_rst_n,
