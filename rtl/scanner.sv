@@ -206,18 +206,53 @@ module scanner (
     // Adder trees and candidate register
     // ------------------------------------------------------------------------
 
-    // Balanced tree of three adder levels per lane
+    // Carry-save tree of four full-adder levels and a parallel-prefix
+    // adder per lane, written out so that synthesis keeps its depth
     for (genvar lane = 0; lane < LANES; lane++) begin : g_adder_tree
-        logic [8:0]  pair_sum [4];
-        logic [9:0]  quad_sum [2];
+        logic [10:0] term      [SUBSPACES];
+        logic [10:0] save_sum  [6];
+        logic [10:0] save_carry[6];
+        logic [10:0] generate_bit [5];
+        logic [10:0] propagate    [5];
 
-        for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-            assign pair_sum[pair] = {1'b0, gather_register[lane][2*pair]} + {1'b0, gather_register[lane][2*pair+1]};
+        for (genvar subspace = 0; subspace < SUBSPACES; subspace++) begin : g_term
+            assign term[subspace] = {3'd0, gather_register[lane][subspace]};
         end
 
-        assign quad_sum[0]    = {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
-        assign quad_sum[1]    = {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
-        assign lane_sum[lane] = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
+        // Eight terms to two
+        assign save_sum[0]   = term[0] ^ term[1] ^ term[2];
+        assign save_carry[0] = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+        assign save_sum[1]   = term[3] ^ term[4] ^ term[5];
+        assign save_carry[1] = ((term[3] & term[4]) | (term[3] & term[5]) | (term[4] & term[5])) << 1;
+        assign save_sum[2]   = save_sum[0] ^ save_carry[0] ^ save_sum[1];
+        assign save_carry[2] = ((save_sum[0] & save_carry[0]) | (save_sum[0] & save_sum[1]) | (save_carry[0] & save_sum[1])) << 1;
+        assign save_sum[3]   = save_carry[1] ^ term[6] ^ term[7];
+        assign save_carry[3] = ((save_carry[1] & term[6]) | (save_carry[1] & term[7]) | (term[6] & term[7])) << 1;
+        assign save_sum[4]   = save_sum[2] ^ save_carry[2] ^ save_sum[3];
+        assign save_carry[4] = ((save_sum[2] & save_carry[2]) | (save_sum[2] & save_sum[3]) | (save_carry[2] & save_sum[3])) << 1;
+        assign save_sum[5]   = save_sum[4] ^ save_carry[4] ^ save_carry[3];
+        assign save_carry[5] = ((save_sum[4] & save_carry[4]) | (save_sum[4] & save_carry[3]) | (save_carry[4] & save_carry[3])) << 1;
+
+        // Kogge-Stone carries over the last two
+        assign generate_bit[0] = save_sum[5] & save_carry[5];
+        assign propagate[0]    = save_sum[5] ^ save_carry[5];
+
+        for (genvar level = 1; level < 5; level++) begin : g_prefix
+            localparam int SPAN = 1 << (level - 1);
+
+            for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : g_bit
+                if (bit_index < SPAN) begin : g_pass
+                    assign generate_bit[level][bit_index] = generate_bit[level-1][bit_index];
+                    assign propagate[level][bit_index]    = propagate[level-1][bit_index];
+                end else begin : g_merge
+                    assign generate_bit[level][bit_index] = generate_bit[level-1][bit_index]
+                                                         | (propagate[level-1][bit_index] & generate_bit[level-1][bit_index-SPAN]);
+                    assign propagate[level][bit_index]    = propagate[level-1][bit_index] & propagate[level-1][bit_index-SPAN];
+                end
+            end
+        end
+
+        assign lane_sum[lane] = propagate[0] ^ {generate_bit[4][9:0], 1'b0};
     end
 
     clock_gate u_score_gate (
