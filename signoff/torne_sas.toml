@@ -83,6 +83,40 @@ stage  = "layout"
 reason = "flops are swapped to scan cells after floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["fetch_data[28]", "fetch_data[29]", "fetch_data[30]"]
+reason = "bits 30 to 28 of a fetch request are specified as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "scan_mode only selects the shift mode's case analysis, because every flop shifts through its own scan input and no test logic depends on it"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, each sampled by its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_config.request", "u_ring_config.acknowledge", "u_ring_config.need"]
+reason = "four-phase configuration handshake between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_config.hold_data"]
+reason = "the core copies the hold register only while the synchronized request is high and its acknowledge low, and the hold register does not change during a handshake"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
