@@ -7,7 +7,8 @@ SHELL       := /bin/bash
 
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-BUILD     := build/torne_sas
+BUILD     ?= build/torne_sas
+THREADS   ?= 8
 LOGS      := $(BUILD)/logs
 REPORTS   := $(BUILD)/reports
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
@@ -23,13 +24,17 @@ DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 MAC_LANES   ?=
 FLOW_CONFIG ?= flow/config.mk
 
+# ABC script of synthesis (flow/config.mk)
+ABC_AREA    ?= 0
+
 ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
-             NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" MAC_LANES=$(MAC_LANES)
-OPENROAD  := BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
-             openroad -no_init -no_splash -threads 8 -exit
+             NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" MAC_LANES=$(MAC_LANES) \
+             ABC_AREA=$(ABC_AREA)
+OPENROAD  := env BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+             openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan place reports ci-flow check-floorplan check-floorplan-fails early clean-flow FORCE
+.PHONY: all flow synth floorplan place cts groute droute final views reports signoff ci ci-signoff ci-flow check-floorplan check-floorplan-fails early clean-flow FORCE
 
 all: flow
 
@@ -51,7 +56,7 @@ endef
 # =============================================================================
 
 $(BUILD)/1_synth.stamp: FORCE
-	$(call stamp,$(RTL) $(FLOW_CONFIG) constraints/func.sdc,$(DONT_USE) MAC_LANES=$(MAC_LANES))
+	$(call stamp,$(RTL) $(FLOW_CONFIG) constraints/func.sdc,$(DONT_USE) MAC_LANES=$(MAC_LANES) ABC_AREA=$(ABC_AREA))
 
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.stamp
 	@mkdir -p $(LOGS)
@@ -73,7 +78,7 @@ $(BUILD)/$(1).stamp: $(BUILD)/$(2).stamp FORCE
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(BUILD)/$(2).odb
 	@mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) $(3) 2>&1 | tee $(LOGS)/$(1).log
+	/usr/bin/time -f '$(1): %e s elapsed, %M kB' $(OPENROAD) $(3) 2>&1 | tee $(LOGS)/$(1).log
 endef
 
 $(eval $(call own_stage,2_floorplan,1_synth,flow/floorplan.tcl,))
@@ -84,8 +89,49 @@ $(eval $(call own_stage,6_place,5_pdn,flow/global_place.tcl,constraints/func.sdc
 $(eval $(call own_stage,7_stitch,6_place,flow/scan_stitch.tcl,))
 $(eval $(call own_stage,8_legal,7_stitch,flow/legalize.tcl,constraints/func.sdc))
 
+$(eval $(call own_stage,9_cts,8_legal,flow/clock_tree.tcl,constraints/func.sdc))
+$(eval $(call own_stage,10_groute,9_cts,flow/global_route.tcl,constraints/func.sdc))
+$(eval $(call own_stage,11_droute,10_groute,flow/detail_route.tcl,))
+$(eval $(call own_stage,final,11_droute,flow/finish.tcl,))
+
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/8_legal.odb
+cts: $(BUILD)/9_cts.odb
+groute: $(BUILD)/10_groute.odb
+droute: $(BUILD)/11_droute.odb
+final: $(BUILD)/final.odb
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+KLAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+CELL_GDS     := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.spef: $(BUILD)/final.odb flow/extract.tcl
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log
+
+$(BUILD)/final.lef: $(BUILD)/final.odb flow/abstract.tcl
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+$(BUILD)/torne_sas_%.lib: $(BUILD)/final.spef flow/timing_model.tcl constraints/func.sdc
+	CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+
+# The fakeram macros have no layout in the kit, so their cells stay empty
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=torne_sas -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+
+views: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.spef \
+       $(BUILD)/torne_sas_slow.lib $(BUILD)/torne_sas_fast.lib
 
 # =============================================================================
 # Reports at placement
@@ -107,9 +153,14 @@ flow: reports
 # Checks
 # =============================================================================
 
+# Each mode's constraints must match and constrain the placed design; the
+# tool's warnings (an unmatched name among them) fail the check
 $(REPORTS)/ci_checks.log: $(REPORTS)/placed.stamp | $(BUILD)/8_legal.odb
-	$(OPENROAD) flow/ci_checks.tcl 2>&1 | tee $@.new
-	@if grep -E '^\[WARNING STA-' $@.new; then echo "ci-flow: the constraints warn"; exit 1; fi
+	@rm -f $@
+	for mode in func shift; do \
+	    MODE=$$mode $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee -a $@.new || exit 1; \
+	done
+	@if grep -E '^\[WARNING (STA|ORD)-' $@.new; then echo "ci-flow: the constraints warn"; exit 1; fi
 	mv $@.new $@
 
 check-floorplan: $(BUILD)/8_legal.odb $(BUILD)/5_pdn.odb
@@ -128,6 +179,44 @@ early: $(BUILD)/8_legal.odb
 ci-flow: $(REPORTS)/ci_checks.log
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
+
+# =============================================================================
+# Sign-off from a clean checkout
+# =============================================================================
+
+# Rebuilds every stage and view, then runs the command and the project's own
+# scripts; the first failure stops it
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory flow final views
+	signoff run signoff/torne_sas.toml 2>&1 | tee build/signoff/torne_sas.log
+	scripts/four_state/run.sh
+	scripts/four_state/run.sh --netlist $(BUILD)/final.v
+	scripts/scan_shift/run.sh $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(OPENROAD) flow/report_final.tcl
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+SIGNOFF_CI := build/signoff/ci
+
+# The verdict must be PASS or PARTIAL, and no group may have failed
+ci-signoff:
+	signoff run signoff/torne_sas.toml --only lock,design,bench,coverage,mutants -j 4 \
+	    --out $(SIGNOFF_CI) 2>&1 | tee $(SIGNOFF_CI).log
+	tail -n 1 $(SIGNOFF_CI).log | grep -E '^SIGNOFF (PASS|PARTIAL)'
+	$(PYTHON_EXE) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+	    failed = [name for name, check in checks.items() if check["status"] not in ("pass", "n/a")]; \
+	    sys.exit("ci: failed groups " + " ".join(failed) if failed else 0)' $(SIGNOFF_CI)/report.json
+
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-signoff && \
+	$(MAKE) --no-print-directory ci-flow && \
+	scripts/four_state/run.sh && \
+	echo "ci: passed in $$(( $$(date +%s) - start )) s"
 
 clean-flow:
 	rm -rf $(BUILD)

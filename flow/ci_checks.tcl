@@ -5,7 +5,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 8_legal
-read_functional_constraints
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_mode_constraints $mode
 
 set reports  $build_dir/reports
 set failures {}
@@ -15,13 +16,13 @@ set failures {}
 # =============================================================================
 
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
-    -loops -generated_clocks > $reports/check_setup.rpt
-if {[file size $reports/check_setup.rpt] > 0} {
-    lappend failures "check_setup reports problems (reports/check_setup.rpt)"
+    -loops -generated_clocks > $reports/check_setup_$mode.rpt
+if {[file size $reports/check_setup_$mode.rpt] > 0} {
+    lappend failures "check_setup reports problems in $mode (reports/check_setup_$mode.rpt)"
 }
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $reports/check_types.rpt
+    > $reports/check_types_$mode.rpt
 
 # =============================================================================
 # Macros
@@ -93,4 +94,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
     exit 1
 }
-puts "CI-FLOW PASS: constraints, macros and supplies"
+puts "CI-FLOW PASS: $mode constraints, macros and supplies"

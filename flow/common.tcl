@@ -2,7 +2,7 @@
 # common.tcl  -  Libraries, constraints and stage databases
 # =============================================================================
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 set project_dir  [file normalize [file join [file dirname [info script]] ..]]
 set build_dir    [file normalize $::env(BUILD_DIR)]
@@ -28,6 +28,27 @@ proc read_slow_libraries {} {
     read_liberty $library_dir/fakeram_256x128.lib
 }
 
+# Slow and fast corners, for setup and hold repair from the tree onwards
+proc read_corner_libraries {} {
+    global library_dir
+    define_corners slow fast
+    foreach {corner kind} {slow SS fast FF} {
+        foreach vt {LVT SLVT RVT} {
+            foreach group {AO INVBUF OA SEQ SIMPLE} {
+                read_liberty -corner $corner [lindex [glob $library_dir/asap7sc7p5t_${group}_${vt}_${kind}_nldm_*.lib*] 0]
+            }
+        }
+        read_liberty -corner $corner $library_dir/fakeram7_128x64.lib
+        read_liberty -corner $corner $library_dir/fakeram_256x128.lib
+    }
+}
+
+proc open_stage_corners {stage} {
+    global build_dir
+    read_corner_libraries
+    read_db $build_dir/$stage.odb
+}
+
 proc open_stage {stage} {
     global build_dir
     read_slow_libraries
@@ -39,13 +60,17 @@ proc save_stage {stage} {
     write_db $build_dir/$stage.odb
 }
 
-# Functional constraints, parasitic estimates and the cells left to repair
-proc read_functional_constraints {} {
+# Constraints of a mode, parasitic estimates and the cells left to repair
+proc read_mode_constraints {mode} {
     global project_dir platform_dir dont_use_cells
-    read_sdc $project_dir/constraints/func.sdc
+    read_sdc $project_dir/constraints/$mode.sdc
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     set_dont_use $dont_use_cells
+}
+
+proc read_functional_constraints {} {
+    read_mode_constraints func
 }
 
 # Clock source port of a register or clock gate pin, through gates and buffers

@@ -39,10 +39,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
 # =============================================================================
 
 # The stock adder map (FAx1, HAxp5) and the default mapping left 8x8
-# multipliers far short of the period. ABC maps for delay at the clock period.
+# multipliers far short of the period. With 8 MAC lanes ABC's own script
+# (ABC_AREA = 0) placed with 15% fewer cells than the area script, and both
+# met the period at placement after repair.
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
-export ABC_AREA               = 1
+export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # Modules keep their boundaries and registers keep their names, for the

@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage 1_synth
 
+# Synthesis buffers go before the outline is sized; repair at placement
+# buffers again where the placed wires and the timing need it
+remove_buffers
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]

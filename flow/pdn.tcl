@@ -43,6 +43,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 # =============================================================================
+# M8 mesh
+# =============================================================================
+
+# The M8 straps form a grid of their own, joined only to M9. In the core grid
+# pdngen takes them for the layer above M6 and stops with PDN-0179. Each strap
+# lies in the gap between two M6 pairs, VDD and VSS one M6 pitch apart.
+define_pdn_grid -name mesh -voltage_domains Core
+add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.749
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# =============================================================================
 # Macro grid
 # =============================================================================
 

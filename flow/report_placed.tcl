@@ -20,9 +20,10 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/placed_hold.rpt
 
 set summary [open $reports/placed_summary.txt w]
-puts $summary [format "WNS %.1f ps" [sta::worst_slack_cmd max]]
-puts $summary [format "TNS %.1f ps" [sta::total_negative_slack_cmd max]]
-puts $summary [format "hold WNS %.1f ps" [sta::worst_slack_cmd min]]
+# The timer's own figures are in seconds
+puts $summary [format "WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $summary [format "TNS %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $summary [format "hold WNS %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
 puts $summary "Worst paths (slack ps, start, end)"
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
     puts $summary [format "  %7.1f  %s  ->  %s" [get_property $path slack] \

@@ -124,6 +124,20 @@ proc port_net {name} {
     return $net
 }
 
+# Each scan port gets a buffer of its own, set inside the core at its pin
+proc port_buffer {bterm name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master $name]
+    set pin    [[lindex [$bterm getBPins] 0] getBBox]
+    set core   [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 proc output_net {inst} {
     set output [$inst findITerm QN]
     set net [$output getNet]
@@ -134,39 +148,104 @@ proc output_net {inst} {
     return $net
 }
 
+set released {}
 for {set chain 0} {$chain < 16} {incr chain} {
-    set previous [port_net "scan_in\[$chain\]"]
+    set buffer [port_buffer [$block findBTerm "scan_in\[$chain\]"] scan_in_buffer_$chain]
+    [$buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set previous [odb::dbNet_create $block scan_in_${chain}_buffered]
+    [$buffer findITerm Y] connect $previous
     foreach inst $chains($chain) {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst]
     }
 
-    # The output port leaves its tie cell for the last flop of the chain
+    # The output port leaves its tie net for the last flop of the chain
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    set buffer [port_buffer $scan_out scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    set port [odb::dbNet_create $block scan_out_${chain}_port]
+    [$buffer findITerm Y] connect $port
+    $scan_out connect $port
+    if {$tied ne "NULL" && $tied ni $released} {
+        lappend released $tied
+    }
 
     set last [lindex $chains($chain) end]
     puts [format "Scan chain %2d: %5d flops on %s, ends on %s" $chain [llength $chains($chain)] \
         [expr {$chain < 15 ? "core_clk" : "ring_clk"}] [$last getName]]
 }
 
-# Tie cells and nets left with nothing to drive
-foreach inst [$block getInsts] {
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-        set net [[lindex [$inst getITerms] 0] getNet]
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set net [$iterm getNet]
+# =============================================================================
+# Tie drivers left behind
+# =============================================================================
+
+# Synthesis drove each scan_out from a tie cell through a buffer. Those
+# buffers, and a tie cell with nothing left to drive, are removed with their
+# nets, or the written netlist keeps a second driver under the port's name.
+set removed 0
+while {[llength $released] > 0} {
+    set net [lindex $released 0]
+    set released [lrange $released 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        continue
+    }
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master] && ![string match TIE* $master]} {
+            error "scan_stitch: [$driver getName] ($master) drove a scan_out port"
+        }
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm isInputSignal] && $input ne "NULL" && $input ni $released} {
+                lappend released $input
             }
         }
-        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
+        odb::dbInst_destroy $driver
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+puts "Scan stitch: $removed tie cells and buffers removed from the scan_out ports"
+
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+        set drivers 0
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                incr drivers
             }
+        }
+        if {$drivers != 1} {
+            error "scan_stitch: [$bterm getName] has $drivers drivers"
         }
     }
 }
+
+# =============================================================================
+# Chain description
+# =============================================================================
+
+set description [open $build_dir/scan_chains.txt w]
+for {set chain 0} {$chain < 16} {incr chain} {
+    puts $description "chain $chain [expr {$chain < 15 ? "core_clk" : "ring_clk"}] [llength $chains($chain)]"
+}
+close $description
+
+# New buffers on the supplies
+global_connect
 
 save_stage 7_stitch

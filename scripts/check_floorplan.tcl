@@ -227,8 +227,8 @@ foreach supply {VDD VSS} {
         }
     }
     set pin_layers [lsort -unique $pin_layers]
-    verdict [expr {"M7" ni $straps && "M9" in $straps && $pin_layers eq "M9"}] grid \
-        "$supply straps on [join $straps {, }], pins on [join $pin_layers {, }] (M7 pads only, M9 pins)"
+    verdict [expr {"M7" ni $straps && "M8" in $straps && "M9" in $straps && $pin_layers eq "M9"}] grid \
+        "$supply straps on [join $straps {, }], pins on [join $pin_layers {, }] (M7 pads only, M8 and M9 mesh, M9 pins)"
 }
 
 # =============================================================================
