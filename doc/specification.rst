@@ -28,7 +28,7 @@ placed cells and eight SRAM macros. Its parameters are listed below.
 ================ ============== ===============================================
 Parameter        Value          Meaning
 ================ ============== ===============================================
-``MAC_LANES``    16 (8 allowed) INT8 multipliers in the LUT builder
+``MAC_LANES``    8 (16 allowed) INT8 multipliers in the LUT builder
 ``BLOCKS_MAX``   2,048          Key blocks per KV head
 ``TOP_K``        64             Entries in each sorter and in each head's list
 ``HEADS``        8              Query heads per KV group
@@ -37,8 +37,10 @@ Parameter        Value          Meaning
 ================ ============== ===============================================
 
 ``MAC_LANES`` must divide the 16 dimensions of a subspace, so 8 and 16 are the
-only values in the accepted range. It is set after the first synthesis to the
-value that brings the placed cell count nearest 50,000.
+only values in the accepted range. It is set to the value that brings the
+placed cell count nearest 50,000. The first synthesis gave 117,244 cells at 16
+lanes (run place_1), so the block is built with 8 lanes, and a build of 262
+cycles still fits under a scan of 512.
 
 The ports, handshakes and every rule seen at the ports are given in the
 TORNE-SAS interface. This document describes how the block meets them.
