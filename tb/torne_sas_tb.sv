@@ -9,6 +9,7 @@ module torne_sas_tb;
     localparam int      MAX_GROUPS   = 64;
     localparam realtime RING_PERIOD  = 10.0;
     localparam realtime RING_LATENCY = 10 * RING_PERIOD;
+    localparam realtime IDLE_LATENCY = 3 * RING_PERIOD;
 
     localparam int MODE_RANDOM      = 0;
     localparam int MODE_ZERO_QUERY  = 1;
@@ -16,6 +17,8 @@ module torne_sas_tb;
     localparam int MODE_TIES        = 3;
     localparam int MODE_DIRECTED    = 4;
     localparam int MODE_LANE        = 5;
+    localparam int MODE_LANE_FALLING = 6;
+    localparam int MODE_LANE_MIXED  = 7;
 
     // =========================================================================
     // Ports and design
@@ -160,11 +163,12 @@ module torne_sas_tb;
         return core_may_have_config && $realtime >= settle_time;
     endfunction
 
-    function automatic void load_taken(configuration_t value);
+    // A load that finds the crossing idle is copied before the third ring edge
+    function automatic void load_taken(configuration_t value, bit idle);
         cfg_before_load = ($realtime >= latest_settle) ? cfg_latest : cfg_before_load;
         cfg_latest = value;
         load_sample_time = $realtime - RING_PERIOD;
-        latest_settle = load_sample_time + RING_LATENCY;
+        latest_settle = load_sample_time + (idle ? IDLE_LATENCY : RING_LATENCY);
         if (settle_time < latest_settle) settle_time = latest_settle;
         if (ring_rst_n) cfg_ambiguous = 1'b0;
         hold_valid_model = 1'b1;
@@ -187,6 +191,7 @@ module torne_sas_tb;
     typedef struct packed {
         logic       valid;
         logic       load;
+        logic       idle;
         logic [7:0] data;
     } ring_op_t;
 
@@ -196,6 +201,8 @@ module torne_sas_tb;
 
     logic           model_in_valid = 1'b0;
     logic           model_in_load = 1'b0;
+    logic           model_in_idle = 1'b0;
+    logic           ring_in_idle = 1'b0;
     logic [7:0]     model_in_data = '0;
     logic           model_out_valid = 1'b0;
     logic           model_out_load = 1'b0;
@@ -207,6 +214,7 @@ module torne_sas_tb;
         if (ring_sync_second) begin
             model_in_valid = 1'b0;
             model_in_load = 1'b0;
+            model_in_idle = 1'b0;
             model_in_data = '0;
             model_out_valid = 1'b0;
             model_out_load = 1'b0;
@@ -219,9 +227,10 @@ module torne_sas_tb;
                 model_out_data = model_chain[175:168];
                 model_chain = {model_chain[167:0], model_in_data};
             end
-            if (model_in_load) load_taken(model_chain);
+            if (model_in_load) load_taken(model_chain, model_in_idle);
             model_in_valid = ring_in_valid;
             model_in_load = ring_in_load;
+            model_in_idle = ring_in_idle;
             model_in_data = ring_in_data;
         end
         ring_sync_second = ring_sync_first;
@@ -231,6 +240,7 @@ module torne_sas_tb;
     // Ring driver and output checks
     always @(negedge ring_clk) begin
         ring_op_t operation;
+        realtime  latency;
         ring_cycle++;
         if (checking && !ring_sync_second) begin
             if (ring_out_valid !== model_out_valid || ring_out_load !== model_out_load
@@ -245,13 +255,16 @@ module torne_sas_tb;
             operation = ring_ops.pop_front();
             ring_in_valid = operation.valid;
             ring_in_load = operation.load;
+            ring_in_idle = operation.idle;
             ring_in_data = operation.valid ? operation.data : 8'($urandom);
-            if (operation.load && settle_time < $realtime + RING_PERIOD / 2.0 + RING_LATENCY) begin
-                settle_time = $realtime + RING_PERIOD / 2.0 + RING_LATENCY;
+            latency = operation.idle ? IDLE_LATENCY : RING_LATENCY;
+            if (operation.load && settle_time < $realtime + RING_PERIOD / 2.0 + latency) begin
+                settle_time = $realtime + RING_PERIOD / 2.0 + latency;
             end
         end else begin
             ring_in_valid = 1'b0;
             ring_in_load = 1'b0;
+            ring_in_idle = 1'b0;
             ring_in_data = 8'($urandom);
         end
     end
@@ -263,6 +276,7 @@ module torne_sas_tb;
     kv_group groups [MAX_GROUPS];
     int      group_mode [MAX_GROUPS];
     int      default_mode = MODE_RANDOM;
+    int      lane_rotation = 0;
 
     logic [31:0]    directed_size [1];
     configuration_t directed_config [16];
@@ -288,8 +302,8 @@ module torne_sas_tb;
             end
             return;
         end
-        if (mode == MODE_LANE) begin
-            fill_lane_group(grp, g % 4);
+        if (mode == MODE_LANE || mode == MODE_LANE_FALLING || mode == MODE_LANE_MIXED) begin
+            fill_lane_group(grp, (g + lane_rotation) % 4, mode != MODE_LANE, mode == MODE_LANE_MIXED);
             return;
         end
         for (int c = 0; c < CENTROIDS; c++) begin
@@ -313,8 +327,10 @@ module torne_sas_tb;
     endfunction
 
     // Blocks of one lane use centroids 0 to 7 and the others 8 to 15, so with a query of one sign
-    // the best blocks of a head all come from one sorter, and with the other sign from the other three
-    function automatic void fill_lane_group(kv_group grp, int lane);
+    // the best blocks of a head all come from one sorter, and with the other sign from the other three.
+    // With every query positive, each head's best blocks come from the one sorter. Mixed codes in
+    // the other lanes bring a few of their blocks in among that sorter's deepest entries.
+    function automatic void fill_lane_group(kv_group grp, int lane, bit positive, bit mixed);
         logic [3:0] nibble;
         for (int c = 0; c < CENTROIDS; c++) begin
             for (int d = 0; d < 16; d++) begin
@@ -324,12 +340,13 @@ module torne_sas_tb;
         for (int block = 0; block < BLOCKS_MAX; block++) begin
             for (int s = 0; s < 8; s++) begin
                 nibble = 4'($urandom_range(7));
-                grp.codes[block][4 * s +: 4] = (block % 4 == lane) ? nibble : nibble + 4'd8;
+                if (block % 4 == lane) grp.codes[block][4 * s +: 4] = nibble;
+                else grp.codes[block][4 * s +: 4] = mixed ? 4'($urandom_range(15)) : nibble + 4'd8;
             end
         end
         for (int h = 0; h < HEADS; h++) begin
             for (int d = 0; d < 128; d++) begin
-                grp.query[h][8 * d +: 8] = (h % 2 == 0) ? random_byte(1, 2) : random_byte(-2, -1);
+                grp.query[h][8 * d +: 8] = (positive || h % 2 == 0) ? random_byte(1, 2) : random_byte(-2, -1);
             end
         end
     endfunction
@@ -761,6 +778,7 @@ module torne_sas_tb;
         for (int i = 0; i < 22; i++) begin
             operation.valid = 1'b1;
             operation.load = load_with_last && i == 21;
+            operation.idle = 1'b0;
             operation.data = value[175 - 8 * i -: 8];
             ring_ops.push_back(operation);
         end
@@ -770,6 +788,7 @@ module torne_sas_tb;
         ring_op_t operation;
         operation.valid = 1'b0;
         operation.load = 1'b1;
+        operation.idle = 1'b0;
         operation.data = '0;
         ring_ops.push_back(operation);
     endtask
@@ -897,6 +916,15 @@ module torne_sas_tb;
         configuration_t value;
         value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         for (int h = 0; h < HEADS; h++) value = with_head(value, h, 1024 + int'($urandom_range(600)) - 300, 3);
+        return with_length(value, length);
+    endfunction
+
+    // Each head of four scores its lane about 250 below the head before it, so the new head's
+    // candidates rank below the previous head's deepest entries
+    function automatic configuration_t falling_config(int length, int start);
+        configuration_t value;
+        value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        for (int h = 0; h < HEADS; h++) value = with_head(value, h, start - 500 * (h % 4), 4);
         return with_length(value, length);
     endfunction
 
@@ -1101,6 +1129,37 @@ module torne_sas_tb;
     // R3: configuration in force for each KV head
     // -------------------------------------------------------------------------
 
+    // The load before the idle one is sent whole, and the idle load follows offset bytes later,
+    // so the chain then holds the configuration expected
+    task automatic idle_load_commit(int offset, int length);
+        configuration_t expected;
+        configuration_t first;
+        configuration_t filler;
+        ring_op_t       operation;
+        int             g;
+        wait_drained(20000);
+        g = frame_next;
+        expected = centred_config(length);
+        filler = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        first = with_length((expected >> (8 * offset)) | (filler << (176 - 8 * offset)), length);
+        push_config_bytes(first, 1'b1);
+        for (int i = offset - 1; i >= 0; i--) begin
+            operation.valid = 1'b1;
+            operation.load = i == 0;
+            operation.idle = i == 0;
+            operation.data = expected[8 * i +: 8];
+            ring_ops.push_back(operation);
+        end
+        while (ring_ops.size() > 0) @(negedge ring_clk);
+        frames_allowed = g + 1;
+        if (queries_allowed < HEADS * (g + 1)) queries_allowed = HEADS * (g + 1);
+        wait_frame_started(g, 5000);
+        if (cfg_latest !== expected) fail("bench: the idle load differs from the configuration expected");
+        if (groups[g].first_beat_time > load_sample_time + IDLE_LATENCY + RING_PERIOD) begin
+            fail($sformatf("frame %0d was taken late, so the idle load was not tested", g));
+        end
+    endtask
+
     task automatic test_review_r3();
         configuration_t early;
         configuration_t late;
@@ -1153,6 +1212,10 @@ module torne_sas_tb;
         frames_allowed = 6;
         queries_allowed = 48;
         wait_drained(30000);
+
+        // Loads that find the crossing idle, offered to the first beat three ring cycles later
+        for (int offset = 12; offset <= 15; offset++) idle_load_commit(offset, 16);
+        wait_drained(20000);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1269,6 +1332,7 @@ module torne_sas_tb;
 
     task automatic test_review_r5();
         configuration_t mixed;
+        int             g;
         bank_delay_minimum = 0;
         bank_delay_maximum = 8;
         run_group(centred_config(1), MODE_RANDOM, 20000);
@@ -1296,7 +1360,33 @@ module torne_sas_tb;
         run_group(lane_config(237), MODE_LANE, 20000);
         run_group(lane_config(245), MODE_LANE, 20000);
         run_group(lane_config(253), MODE_LANE, 20000);
+
+        // Every head draws its whole list from one sorter, at lower scores than the head before, so
+        // an entry the hand-off left valid would be fetched
+        for (int i = 0; i < 4; i++) run_group(falling_config(1024, 1500), MODE_LANE_FALLING, 20000);
+
+        // One sorter gives most of each list, and the others' best blocks fall among its deepest entries
+        lane_rotation = ((0 - frames_allowed) % 4 + 4) % 4;
+        for (int i = 0; i < 4; i++) run_group(fixed_config(1024, 0, 4), MODE_LANE_MIXED, 20000);
         wait_drained(30000);
+
+        // The falling heads after a core reset, which leaves the sorter full of higher scores
+        for (int lane = 0; lane < 4; lane++) begin
+            g = frames_allowed;
+            lane_rotation = ((lane - g) % 4 + 4) % 4;
+            run_group(falling_config(1024, 1500), MODE_LANE_FALLING, 20000);
+            while (head_current <= HEADS * g) @(negedge core_clk);
+            frames_allowed = 0;
+            queries_allowed = 0;
+            group_mode[0] = MODE_LANE_FALLING;
+            core_reset(4);
+            wait_core_release();
+            lane_rotation = lane;
+            send_config(falling_config(1024, 0));
+            frames_allowed = 1;
+            queries_allowed = HEADS;
+            wait_drained(30000);
+        end
     endtask
 
     // -------------------------------------------------------------------------
@@ -1349,6 +1439,7 @@ module torne_sas_tb;
             for (int j = 0; j < 5; j++) begin
                 operation.valid = 1'b1;
                 operation.load = (v == 1 && j == 1) || (v == 2 && j == 0);
+                operation.idle = 1'b0;
                 operation.data = 8'($urandom);
                 ring_ops.push_back(operation);
             end
@@ -1400,6 +1491,11 @@ module torne_sas_tb;
         frames_allowed = 1;
         queries_allowed = 8;
         core_reset(4);
+        wait_core_release();
+
+        // The bank still withholds, so the four credits of the reset are all it gives
+        for (int i = 0; i < 20000 && count[bank] > 0 && head_current == 0; i++) @(negedge core_clk);
+        core_cycles(50);
         bank_withhold = '0;
         wait_drained(30000);
 
@@ -1593,6 +1689,7 @@ module torne_sas_tb;
         case (name)
             "workload":      return 40;
             "review_r4":     return 150;
+            "review_r5":     return 150;
             "resets":        return 150;
             "stalls":        return 150;
             default:         return 80;
