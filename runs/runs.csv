@@ -2,3 +2,7 @@ run,stage,mac_lanes,cells,flops,clock_gates,cell_area_um2,core_um,utilization_pc
 synth_1,synthesis,16,113512,18358,101,14216,,,,,,,,first full RTL; -noabc with the delay-mapping ABC script; 7349 buffers and 15949 inverters; Vt L 22% SL 35% R 43%
 synth_2,synthesis,16,95758,18362,,12873,,,,,,,,comparison only: stock ABC speed script without -noabc on the same RTL; not used
 place_1,legal placement,16,117244,18717,77,16128,241.97 x 172.80,55.85,0.0,0.0,0.0,0,not run,worst setup slack +53.8 ps at SS with ideal clocks; hold with ideal clocks; global route usage 22.3%
+synth_3,synthesis,8,107026,,,,,,,,,,,ABC_AREA=1 (area script) with -noabc; 7063 buffers removed at floorplan
+synth_4,synthesis,8,93041,,,,,,,,,,,ABC_AREA=0 (ABC's own script) with -noabc; 7833 buffers removed at floorplan; kept
+place_2a,legal placement,8,106493,18491,77,15894,232.58 x 166.32,59.3,-11.2,-40.4,7.5,not run,not run,ABC_AREA=1; synthesis buffers removed; repair_timing at legalization; ideal clocks
+place_2b,legal placement,8,91292,18491,77,14661,226.69 x 161.46,59.4,-4.7,-5.5,8.4,not run,not run,ABC_AREA=0 (kept); same stages; without repair_timing both missed by about 400 ps

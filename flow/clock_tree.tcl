@@ -1,0 +1,144 @@
+# =============================================================================
+# clock_tree.tcl  -  Clock trees, then setup and hold repair
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage_corners 8_legal
+read_functional_constraints
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Macro clock pins
+# =============================================================================
+
+# The tree builder would put the eight macros on a tree of their own, clocked
+# well before the registers. Their clock pins leave the net now and join the
+# register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        dict set macro_clocks [$inst getName] [[$pin getNet] getName]
+        $pin disconnect
+    }
+}
+puts "Clock tree: [dict size $macro_clocks] macro clock pins set aside"
+
+# =============================================================================
+# Trees
+# =============================================================================
+
+# Clock wires are estimated on M5 (set by the constraints' reader), where most
+# of the tree is routed, rather than at the platform's far higher default
+clock_tree_synthesis \
+    -root_buf              BUFx12_ASAP7_75t_L \
+    -buf_list              {BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -balance_levels
+
+repair_clock_nets
+
+# =============================================================================
+# Macro clock pins on the register tree
+# =============================================================================
+
+# True when the clock reaches the buffer's input through buffers only
+proc ungated {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# Leaf buffers of the free core_clk tree: they drive register clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set registers 0
+    foreach iterm [$output getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers > 0 && [clock_source [$inst findITerm A]] eq "core_clk" && [ungated [$inst findITerm A]]} {
+        lappend leaves $inst
+    }
+}
+puts "Clock tree: [llength $leaves] ungated core_clk leaf buffers"
+
+dict for {name net} $macro_clocks {
+    set pin [[$block findInst $name] findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "clock_tree: no leaf buffer for $name"
+    }
+    $pin connect [[$nearest findITerm Y] getNet]
+    puts [format "Clock tree: %s on %s, %.1f um away" $name [$nearest getName] [expr {$best / 1000.0}]]
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+# The port budgets count from the mean arrival of the built tree, so the
+# constraints are read again with propagated clocks
+set ::clock_tree_built 1
+read_functional_constraints
+estimate_parasitics -placement
+
+report_clock_skew > $build_dir/reports/cts_skew.rpt
+puts [format "Clock tree: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 0 -max_buffer_percent 30
+
+# Without padding: the hold buffers of the stream input registers fill the
+# channels between the macros, and with a site on each side two of those
+# registers found no place
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "Clock tree: after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $build_dir/reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $build_dir/reports/cts_hold.rpt
+
+save_stage 9_cts
