@@ -682,11 +682,13 @@ Run                        Content
 ``test=review_r2``         Short contexts, late queries and the first head after each
                            reset
 ``test=review_r3``         Commits before a frame, inside it, between its parts, in
-                           mid-build and in mid-scan
+                           mid-build and in mid-scan, and two loads into an idle
+                           crossing close together
 ``test=review_r4``         Single-domain resets after one and after two commits, and
                            each reset in every ring cycle of a configuration transfer
-``test=review_r5``         Zero query, saturating biases, ties and L of 1, 5, 63, 64
-                           and 65
+``test=review_r5``         Zero query, saturating biases, ties, L of 1, 5, 63, 64 and
+                           65, one sorter giving a whole list or most of it, and a
+                           core reset while a sorter holds high scores
 ``test=resets,seed=1``     Resets at every phase of a query, a frame and a ring
                            transfer, with requests in the banks, with an access in the
                            first cycle after, and at minimum length from random states
@@ -700,5 +702,6 @@ The block is signed off by the installed command with
 netlists, coverage, mutants, equivalence, clock-domain crossings, timing in
 both modes and at both corners, the layout and the power grid. The project's
 own scripts cover a scan shift through every chain, a four-state reset
-simulation with Icarus, and the floorplan, pin, macro, chain and Vt targets.
+simulation with Icarus, the bench at the other ``MAC_LANES`` value, and the
+floorplan, pin, macro, chain and Vt targets.
 ``make signoff`` rebuilds the block from a clean checkout and runs both.
