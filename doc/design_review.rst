@@ -35,8 +35,8 @@ plan, with R1 to R11 from the first review and S1 to S5 from the second.
      - The copy is made at the edge at which the next head's first code word
        enters the code register, the scan starts only after its build, and
        the builder starts the following head only after the copy.
-     - ``test=review_r2``, at the ``MAC_LANES`` value that is built, since the
-       testbench cannot override a parameter
+     - ``test=review_r2`` at 8 lanes, and the whole bench at 16 lanes by the
+       MAC_LANES check (run lanes)
    * - R3
      - Critical
      - One core copy of the configuration served up to three KV heads. A
