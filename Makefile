@@ -154,13 +154,14 @@ flow: reports
 # =============================================================================
 
 # Each mode's constraints must match and constrain the placed design; the
-# tool's warnings (an unmatched name among them) fail the check
+# tool's warnings (an unmatched name among them) fail the check, all but the
+# kit's Liberty warning STA-1212
 $(REPORTS)/ci_checks.log: $(REPORTS)/placed.stamp | $(BUILD)/8_legal.odb
 	@rm -f $@
 	for mode in func shift; do \
 	    MODE=$$mode $(OPENROAD) flow/ci_checks.tcl 2>&1 | tee -a $@.new || exit 1; \
 	done
-	@if grep -E '^\[WARNING (STA|ORD)-' $@.new; then echo "ci-flow: the constraints warn"; exit 1; fi
+	@if grep -E '^\[WARNING (STA|ORD)-' $@.new | grep -v 'STA-1212'; then echo "ci-flow: the constraints warn"; exit 1; fi
 	mv $@.new $@
 
 check-floorplan: $(BUILD)/8_legal.odb $(BUILD)/5_pdn.odb
