@@ -6,3 +6,5 @@ synth_3,synthesis,8,107026,,,,,,,,,,,ABC_AREA=1 (area script) with -noabc; 7063 
 synth_4,synthesis,8,93041,,,,,,,,,,,ABC_AREA=0 (ABC's own script) with -noabc; 7833 buffers removed at floorplan; kept
 place_2a,legal placement,8,106493,18491,77,15894,232.58 x 166.32,59.3,-11.2,-40.4,7.5,not run,not run,ABC_AREA=1; synthesis buffers removed; repair_timing at legalization; ideal clocks
 place_2b,legal placement,8,91292,18491,77,14661,226.69 x 161.46,59.4,-4.7,-5.5,8.4,not run,not run,ABC_AREA=0 (kept); same stages; without repair_timing both missed by about 400 ps
+cts_1,clock tree,8,,18491,77,,226.69 x 161.46,,4.8,0.0,-0.5,not run,not run,BUFx12 trees; setup at SS and hold at FF repaired with placement estimates; 8892 hold buffers mostly on scan inputs
+groute_1,global route,8,,18491,77,,226.69 x 161.46,,-697.7,-161866.1,-292.0,0,not run,no overflow (27.8% of tracks); timing on routed wires far from the placement estimate; repair after global route added
