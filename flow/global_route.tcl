@@ -1,0 +1,61 @@
+# =============================================================================
+# global_route.tcl  -  Global route, congestion and antenna repair
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage_corners 9_cts
+set ::clock_tree_built 1
+read_functional_constraints
+
+set reports $build_dir/reports
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+set_global_routing_layer_adjustment M2-M7 0.3
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route \
+    -congestion_iterations  30 \
+    -congestion_report_file $reports/route_congestion.rpt \
+    -verbose
+
+# =============================================================================
+# Repair on the global routes
+# =============================================================================
+
+# Routed wires of the wide control nets are far longer than the placement's
+# estimate. The repairs are routed incrementally and legalized in place.
+estimate_parasitics -global_routing
+puts [format "Global route: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+
+# =============================================================================
+# Antennas
+# =============================================================================
+
+# The kit's technology LEF has no antenna rules, so this normally finds nothing
+repair_antennas -iterations 5 -ratio_margin 10
+check_antennas -report_file $reports/route_antenna.rpt
+
+# =============================================================================
+# Timing on the global routes
+# =============================================================================
+
+estimate_parasitics -global_routing
+puts [format "Global route: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/route_hold.rpt
+
+save_stage 10_groute

@@ -1,0 +1,45 @@
+# =============================================================================
+# report_final.tcl  -  Size, utilization and Vt mix of a database
+# =============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+read_db $build_dir/$stage.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area  0.0
+set macro_area 0.0
+set physical_area 0.0
+foreach vt {L SL R} {
+    set count($vt) 0
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+        set physical_area [expr {$physical_area + $area}]
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> vt]} {
+        incr count($vt)
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+puts "FIGURE cells $cells"
+puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
+puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+foreach vt {L SL R} {
+    puts [format "FIGURE vt_%s_cells %d (%.1f %%)" $vt $count($vt) [expr {100.0 * $count($vt) / $cells}]]
+}
