@@ -205,6 +205,7 @@ SIGNOFF_CI := build/signoff/ci
 
 # The verdict must be PASS or PARTIAL, and no group may have failed
 ci-signoff:
+	@mkdir -p $(dir $(SIGNOFF_CI))
 	signoff run signoff/torne_sas.toml --only lock,design,bench,coverage,mutants -j 4 \
 	    --out $(SIGNOFF_CI) 2>&1 | tee $(SIGNOFF_CI).log
 	tail -n 1 $(SIGNOFF_CI).log | grep -E '^SIGNOFF (PASS|PARTIAL)'
