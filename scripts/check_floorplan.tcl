@@ -236,12 +236,28 @@ foreach supply {VDD VSS} {
 # =============================================================================
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Nets of the scan_en buffer tree: scan_en's own, and those behind buffers
+set enable_nets [list $scan_enable]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+    foreach iterm [[lindex $enable_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend enable_nets [[$inst findITerm Y] getNet]
+        }
+    }
+}
+foreach net $enable_nets {
+    set on_enable([$net getId]) 1
+}
+
 set off_enable 0
 set on_chain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] || [string match ICG* $master]} {
-        if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL" || ![info exists on_enable([$net getId])]} {
             incr off_enable
         }
     }
@@ -251,7 +267,7 @@ foreach inst [$block getInsts] {
         dict set on_chain [$inst getName] 0
     }
 }
-verdict [expr {$off_enable == 0}] scan_enable "$off_enable scan flops or clock gates off scan_en"
+verdict [expr {$off_enable == 0}] scan_enable "$off_enable scan flops or clock gates off scan_en and its buffer tree ([llength $enable_nets] nets)"
 
 # The output port's net, if a net reaches it through repair buffers
 proc port_reached {net output} {
