@@ -8,3 +8,4 @@ place_2a,legal placement,8,106493,18491,77,15894,232.58 x 166.32,59.3,-11.2,-40.
 place_2b,legal placement,8,91292,18491,77,14661,226.69 x 161.46,59.4,-4.7,-5.5,8.4,not run,not run,ABC_AREA=0 (kept); same stages; without repair_timing both missed by about 400 ps
 cts_1,clock tree,8,,18491,77,,226.69 x 161.46,,4.8,0.0,-0.5,not run,not run,BUFx12 trees; setup at SS and hold at FF repaired with placement estimates; 8892 hold buffers mostly on scan inputs
 groute_1,global route,8,,18491,77,,226.69 x 161.46,,-697.7,-161866.1,-292.0,0,not run,no overflow (27.8% of tracks); timing on routed wires far from the placement estimate; repair after global route added
+groute_2,global route,8,,18491,77,,226.69 x 161.46,,-209.2,,,0,not run,repair_design on routed wires (281 buffers); repair_timing made no move in 7 min and was stopped
