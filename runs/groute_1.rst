@@ -52,10 +52,15 @@ register 160.7 ps late at a slew of 483.6 ps, at the fast corner.
     12   46.9   12.3   49.8  276.5 ^ clkbuf_4_7__f_u_stream_loader/g_slot[1].codebook_slot_clock/Y (BUFx12_ASAP7_75t_L)
                 483.6  160.7  437.2 ^ u_stream_loader/g_slot[1].bias[109]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
 
-Such delays need a long and resistive route, far beyond the sinks' spread.
-The cause was not found in the time given. The router also warns that all
-487 signal pins lie partly outside the die (GRT-0036), because each pin shape
-is centred on the die edge.
+Such delays need a long and resistive route. The database shows why: the
+leaf buffer stands at x = 132.2 um, while its twelve registers lie between
+x = 81.5 and 88.0 um (y = 147 to 157 um), so its net spans about 50 um. The
+buffer was built at its sinks' centre and was then moved by the last
+legalization of the clock tree stage, after hold repair had filled the
+loader's area beside the code macros with buffers. The slow signal nets are
+likely moved cells of the same kind, which is not yet checked. The router
+also warns that all 487 signal pins lie partly outside the die (GRT-0036),
+because each pin shape is centred on the die edge.
 
 4. Repair on the global routes
 ==============================
@@ -69,7 +74,8 @@ Detailed routing was not started, since timing is far from met.
 5. Next steps
 =============
 
-- Read the global route of the slow clock and signal nets (guides, layers
-  and length) and compare with the placement estimate.
+- Fix the clock buffers in place before hold repair, so that legalization
+  moves the new buffers instead, and count the cells that legalization moved
+  far.
 - Move the pins inside the die edge.
 - Order the scan chains by clock gate to cut the hold buffers of cts_1.
