@@ -9,3 +9,4 @@ place_2b,legal placement,8,91292,18491,77,14661,226.69 x 161.46,59.4,-4.7,-5.5,8
 cts_1,clock tree,8,,18491,77,,226.69 x 161.46,,4.8,0.0,-0.5,not run,not run,BUFx12 trees; setup at SS and hold at FF repaired with placement estimates; 8892 hold buffers mostly on scan inputs
 groute_1,global route,8,,18491,77,,226.69 x 161.46,,-697.7,-161866.1,-292.0,0,not run,no overflow (27.8% of tracks); timing on routed wires far from the placement estimate; repair after global route added
 groute_2,global route,8,,18491,77,,226.69 x 161.46,,-209.2,,,0,not run,repair_design on routed wires (281 buffers); repair_timing made no move in 7 min and was stopped
+ci_1,legal placement (make ci),8,,18491,77,,226.69 x 161.46,,,,,not run,not run,clean .ci/run passed in 1574 s with THREADS=4; signoff groups 16 min; flow 10 min
