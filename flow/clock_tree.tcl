@@ -126,6 +126,18 @@ puts [format "Clock tree: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WN
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# The tree's buffers stay where they were built; legalizing after hold repair
+# once moved a leaf buffer 50 um from its registers in the crowded loader area
+set tree_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr tree_buffers
+    }
+}
+puts "Clock tree: $tree_buffers tree buffers fixed in place"
+
 repair_timing -hold -hold_margin 0 -max_buffer_percent 30
 
 # Without padding: the hold buffers of the stream input registers fill the
