@@ -71,7 +71,24 @@ violations with 281 buffers and brought the setup WNS to -209.2 ps at 1,900
 endpoints. ``repair_timing`` then made no move in 7 minutes and was stopped.
 Detailed routing was not started, since timing is far from met.
 
-5. Next steps
+5. Clock buffers held in place
+===============================
+
+The clock tree stage now fixes the tree's buffers before hold repair. Run
+again with that change, it gave the same figures after repair (setup +4.8 ps,
+hold -0.5 ps, 8,892 hold buffers). A global route of it without repair gave
+the line below.
+
+.. code-block:: text
+
+   GRT measure: setup WNS -304.3 ps, TNS -155776.7 ps, hold WNS -129.4 ps, hold TNS -7476.3
+
+That is 393 ps of setup and 163 ps of hold better than groute_1, but still
+far from met. Some leaf buffers still lie about 100 um from their farthest
+sink (for example ``clkbuf_4_15__f_u_scanner/code_clock`` at 120 um), so the
+clustering of the gated trees needs reading too.
+
+6. Next steps
 =============
 
 - Fix the clock buffers in place before hold repair, so that legalization
