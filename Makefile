@@ -34,7 +34,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD  := env BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
              openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan place cts groute droute final views reports signoff ci ci-signoff ci-flow check-floorplan check-floorplan-fails early clean-flow FORCE
+.PHONY: all flow synth floorplan place cts groute droute final views reports signoff ci ci-signoff ci-flow check-floorplan check-floorplan-fails check-constraints-fails early clean-flow FORCE
 
 all: flow
 
@@ -168,6 +168,20 @@ check-floorplan: $(BUILD)/8_legal.odb $(BUILD)/5_pdn.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The check must fail on a placed design broken on purpose
+# The constraint check must fail on constraints broken on purpose
+CONSTRAINT_FAULT := build/constraint_fault
+
+check-constraints-fails: $(BUILD)/8_legal.odb
+	tests/cases/constraint_fault.sh $(CONSTRAINT_FAULT)/project
+	mkdir -p $(CONSTRAINT_FAULT)/build/reports
+	cp $(BUILD)/8_legal.odb $(CONSTRAINT_FAULT)/build/
+	if BUILD_DIR=$(CONSTRAINT_FAULT)/build FLOW_HOME=$(FLOW_HOME) MODE=func \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit $(CONSTRAINT_FAULT)/project/flow/ci_checks.tcl \
+	    > $(CONSTRAINT_FAULT)/check.log 2>&1 \
+	    && ! grep -E '^\[WARNING (STA|ORD)-' $(CONSTRAINT_FAULT)/check.log | grep -qv 'STA-1212'; \
+	then echo "ci_checks passed broken constraints"; exit 1; fi
+	grep -E '^CI-FLOW FAIL|^\[WARNING (STA|ORD)-' $(CONSTRAINT_FAULT)/check.log | grep -v STA-1212
+
 check-floorplan-fails: $(BUILD)/8_legal.odb $(BUILD)/5_pdn.odb
 	$(OPENROAD) tests/cases/floorplan_mutation.tcl
 	if CHECK_DB=$(BUILD)/mutated.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_fails.log; \
