@@ -73,23 +73,32 @@ at most 8 x 255 = 2,040, so 11 bits hold it without saturation.
 3 Units and pipeline
 ====================
 
-Each unit below is one module. Flop and cell counts are first estimates at
-``MAC_LANES`` = 16 and are replaced by the first synthesis.
+Each unit below is one module. The plan's first estimates, at 16 MAC lanes,
+stand beside the cell counts of the first 8-lane synthesis (run synth_4),
+before the flow removes the synthesis buffers.
 
-=================== ============================================================ ====== ======
-Module              Function                                                     Flops  Cells
-=================== ============================================================ ====== ======
-``lut_builder``     Query buffer, MAC lanes, adder tree, bias, shift, saturation 1,300  9,000
-``lut_table``       Build table and active table, 1,024 bits each                2,048  3,000
-``scanner``         Code read, code register, 32 gather selects, 4 adder trees   700    5,500
-``sorter`` (x4)     64-entry insertion sorter with its shadow list               10,500 24,000
-``merge_unit``      Four-way merge of the shadow lists, two list buffers         1,500  3,000
-``fetch_scheduler`` Credit counters, pick of the best request with a credit      200    1,500
-``stream_loader``   Stream framing, writes into the free memory halves           400    2,000
-``ring_config``     Ring chain, hold register, crossing, core copy               900    2,000
-``head_sequencer``  Head numbering, ping-pong ownership, start conditions        150    1,000
-Total                                                                            17,700 51,000
-=================== ============================================================ ====== ======
+=================== ============================================================ ====== ====== =======
+Module              Function                                                     Flops  Cells  Cells
+                                                                                 (est.) (est.) (synth)
+=================== ============================================================ ====== ====== =======
+``lut_builder``     Query buffer, MAC lanes, adder tree, bias, shift, saturation 1,300  9,000  9,805
+``lut_table``       Build table and active table, 1,024 bits each                2,048  3,000  6,705
+``scanner``         Code read, code register, 32 gather selects, 4 adder trees   700    5,500  8,997
+``sorter`` (x4)     64-entry insertion sorter with its shadow list               10,500 24,000 49,245
+``merge_unit``      Four-way merge of the shadow lists, two list buffers         1,500  3,000  5,380
+``fetch_scheduler`` Credit counters, pick of the best request with a credit      200    1,500  7,172
+``stream_loader``   Stream framing, writes into the free memory halves           400    2,000  1,669
+``ring_config``     Ring chain, hold register, crossing, core copy               900    2,000  2,247
+``head_sequencer``  Head numbering, ping-pong ownership, start conditions        150    1,000  292
+Memories and top    Read selects and write registers of the two memories         ..     ..     1,529
+Total                                                                            17,700 51,000 93,041
+=================== ============================================================ ====== ====== =======
+
+The synthesized netlist holds 18,491 flops, near the estimate, but about twice
+the estimated logic, because the sorters' compare and shift network maps to
+small two-input cells in ASAP7. The fetch scheduler also keeps a per-bank
+order of the best pending ranks, so that the credit state never drives a
+64-entry search in the cycle of the pick.
 
 Every cell that is not plain logic sits behind a wrapper. The wrappers are
 ``sram_128x64``, ``sram_256x128``, ``clock_gate``, ``synchronizer`` and
