@@ -1,0 +1,38 @@
+# =============================================================================
+# region_density.py  -  Cell density of the plan's floorplan regions
+# =============================================================================
+# Usage: python3 scripts/region_density.py BOXES CORE_Y0 CORE_Y1
+# BOXES is the outline file that scripts/layout_image.tcl writes.
+
+import sys
+
+PLAN_WIDTH = 206.0
+REGIONS = [("West", 0.0, 45.0), ("Centre", 45.0, 132.0), ("East", 132.0, 206.0)]
+
+boxes_path, core_bottom, core_top = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
+rows = [line.split() for line in open(boxes_path)]
+if not rows or rows[0][0] != "die":
+    sys.exit("region_density: no die line in " + boxes_path)
+die = [float(value) for value in rows[0][1:]]
+scale = (die[2] - die[0]) / PLAN_WIDTH
+
+# Regions scaled from the plan's outline to the die
+for name, plan_left, plan_right in REGIONS:
+    left = plan_left * scale
+    right = plan_right * scale
+    macro_area = 0.0
+    cell_area = 0.0
+    units = {}
+    for unit, *corners in rows[1:]:
+        x0, y0, x1, y1 = (float(value) for value in corners)
+        if unit == "macro":
+            macro_area += max(0.0, min(x1, right) - max(x0, left)) * (y1 - y0)
+            continue
+        if left <= (x0 + x1) / 2 < right:
+            area = (x1 - x0) * (y1 - y0)
+            cell_area += area
+            units[unit] = units.get(unit, 0.0) + area
+    free_area = (right - left) * (core_top - core_bottom) - macro_area
+    largest = sorted(units.items(), key=lambda item: -item[1])[:4]
+    print(f"{name:7s} x {left:6.1f} to {right:6.1f} um  free {free_area:7.0f} um2  cells {cell_area:6.0f} um2  "
+          f"density {100 * cell_area / free_area:3.0f}%  " + ", ".join(f"{unit} {area:.0f}" for unit, area in largest))
