@@ -95,16 +95,16 @@ plan, with R1 to R11 from the first review and S1 to S5 from the second.
        repair against 25% in the west.
      - Code macros moved west of centre and sorters spread between the centre
        and the east, with a region table near 50% density.
-     - First placement, density and congestion maps per region in the run
-       record
+     - Run place_2b, density per region 45%, 48% and 50% (run record
+       place_2b_regions)
    * - R10
      - Major
      - A one-edge copy of 5,376 sorter bits into a separate merge region needed
        three quarters of the vertical tracks across that cut.
      - Each shadow list sits beside its sorter entries, and only the four list
        heads reach the merge unit.
-     - Global route of the first placement, overflow and congestion around the
-       sorters in the run record
+     - Run groute_1, no overflow and 27.8% of tracks used (run records
+       groute_1 and place_2b_regions)
    * - R11
      - Minor
      - The point at which score latency ends was unclear, and with both spare
