@@ -81,3 +81,22 @@ core and raise ``config_valid``. The RTL run passes only because an
 
 The run needs a design decision on how the core ignores the ring request
 until the ring domain has been reset. It stays in as a listed miss until then.
+
+5. After the power-up order
+===========================
+
+The specification now requires ``core_rst_n`` to stay low until
+``ring_rst_n`` has been low for four ``ring_clk`` cycles, so that the ring's
+request is cleared before the core can copy. The bench follows that order,
+and ``scan_out``, a test output that carries the last flop of each chain once
+the chains are stitched, is no longer counted among the control outputs. The
+run on the synthesized netlist of commit 2cc43ab (16 lanes) then passed. The
+tool's own lines follow.
+
+.. code-block:: text
+
+   four_state: 2146 core cycles and 192 ring cycles checked, 128 fetch requests, 22 ring bytes out
+   four_state: PASS
+   four-state reset simulation (netlist build/torne_sas/1_synth.v): PASS
+
+The 8-lane netlist and the final netlist have not been run.
