@@ -11,3 +11,4 @@ groute_1,global route,8,,18491,77,,226.69 x 161.46,,-697.7,-161866.1,-292.0,0,no
 groute_2,global route,8,,18491,77,,226.69 x 161.46,,-209.2,,,0,not run,repair_design on routed wires (281 buffers); repair_timing made no move in 7 min and was stopped
 ci_1,legal placement (make ci),8,,18491,77,,226.69 x 161.46,,,,,not run,not run,clean .ci/run passed in 1574 s with THREADS=4; signoff groups 16 min; flow 10 min
 groute_3,global route,8,,18491,77,,226.69 x 161.46,,-304.3,-155776.7,-129.4,0,not run,clock tree buffers fixed before hold repair; no repair after global route
+ci_2,legal placement (make ci),8,,18491,77,,226.69 x 161.46,,,,,not run,not run,clean clone with an empty HOME at b188b50: .ci/run passed in 1514 s; function checks 16 min (mutants 11); flow and checks 9 min

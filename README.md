@@ -34,7 +34,7 @@ estimate.
 | Utilization at start | 56% | 55.85% before repair, 59.4% after | place_2b, 61b7cd6 |
 | Outline | 1.4 to 1 | die 232.85 x 166.32 um (1.400), core 226.69 x 161.46 um | place_2b, 61b7cd6 |
 | Global route overflow | none | none, 27.8% of tracks | groute_1, b9b2b35 |
-| Bench and coverage | every run, 90% lines and branches | 12 of 12 runs, 100% and 100% | ci_1 and tb2, 44c820b |
+| Bench and coverage | every run, 90% lines and branches | 12 of 12 runs, 100% and 100% | ci_2, b188b50 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20) | runs/mutants.rst, 44c820b |
 | Static IR drop | 2% per rail | not run yet | |
 | Vt mix | SLVT at most 28%, RVT at least 32% | not measured (recovery follows closure) | |
@@ -59,7 +59,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on the function checks (lock, design, bench, coverage, mutants), the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
-check, and the four-state reset simulation.
+check, and the four-state reset simulation. It passed from a clean clone
+with an empty HOME in 25 minutes at commit b188b50 (run ci_2).
 
 `make signoff` rebuilds every result from a clean checkout and runs the whole
 sign-off with the project's own scripts. It takes hours and runs outside CI.
