@@ -118,7 +118,9 @@ table, and ``build_done`` rises when the table is complete.
 The path from a codebook read request to a table entry has seven registers.
 They are the read request, the macro, the operand register, the products, the
 partial sums of four lane groups, the dot product with bias and rounding, and
-the shifted and saturated entry. A build therefore takes 128 x 16 /
+the shifted and saturated entry. Beside them, the head's bias and shift are
+taken from the loader's slot at the start and the rounding constant is added
+one cycle later, well before the first dot product needs the sum. A build therefore takes 128 x 16 /
 ``MAC_LANES`` cycles of reads plus about seven cycles of pipeline, which is
 about 135 cycles at 16 lanes and 263 cycles at 8 lanes. A build starts when a
 query is complete, the codebook half of its KV head is loaded and the build

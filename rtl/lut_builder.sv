@@ -149,16 +149,27 @@ module lut_builder #(
     assign last_pass = (PASSES == 1) || pass;
     assign last_read = issue && last_pass && (centroid == 7'd127);
 
-    // Bias and shift of the head, with the rounding constant folded in
+    // Bias and shift of the head are taken at the start; the rounding
+    // constant is folded in one cycle later. The select reaches across the
+    // die to the loader's slot registers, and select and sum in one cycle
+    // missed the clock on routed wires by 304 ps (run groute_1). The sum is
+    // first read five cycles after the start, and the next start waits for
+    // the table copy, after the last sum of the build.
     assign head_bias  = slot_bias[128*query_half + 16*query_head +: 16];
     assign head_shift = slot_shift[32*query_half + 4*query_head +: 4];
-    assign round      = (head_shift == '0) ? 17'd0 : (17'd1 << (head_shift - 4'd1));
+    assign round      = (shift == '0) ? 17'd0 : (17'd1 << (shift - 4'd1));
+
+    logic [15:0] bias_select;
 
     always_ff @(posedge clock) begin
         if (start) begin
-            bias_round <= 17'($signed(head_bias)) + round;
-            shift      <= head_shift;
+            bias_select <= head_bias;
+            shift       <= head_shift;
         end
+    end
+
+    always_ff @(posedge clock) begin
+        bias_round <= 17'($signed(bias_select)) + round;
     end
 
     // Read counters wrap to zero after the last read, ready for the next start
