@@ -12,3 +12,4 @@ groute_2,global route,8,,18491,77,,226.69 x 161.46,,-209.2,,,0,not run,repair_de
 ci_1,legal placement (make ci),8,,18491,77,,226.69 x 161.46,,,,,not run,not run,clean .ci/run passed in 1574 s with THREADS=4; signoff groups 16 min; flow 10 min
 groute_3,global route,8,,18491,77,,226.69 x 161.46,,-304.3,-155776.7,-129.4,0,not run,clock tree buffers fixed before hold repair; no repair after global route
 ci_2,legal placement (make ci),8,,18491,77,,226.69 x 161.46,,,,,not run,not run,clean clone with an empty HOME at b188b50: .ci/run passed in 1514 s; function checks 16 min (mutants 11); flow and checks 9 min
+groute_4,global route,8,,18491,77,,226.69 x 161.46,,-22.2,-673.0,-22.8,0,not run,tree of groute_3 routed with -critical_nets_percentage 20 -resistance_aware; -33.0/-1113.7/-20.3 with -resistance_aware alone; no repair
