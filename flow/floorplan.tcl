@@ -138,7 +138,9 @@ foreach inst [$block getInsts] {
 # Pins
 # =============================================================================
 
-# Ports spread evenly over a stretch of one edge, each on a routing track
+# Ports spread evenly over a stretch of one edge, each on a routing track.
+# A pin's location is its centre: each pin lies inside the die and touches
+# its edge (centred on the edge, half of every pin lay outside: GRT-0036).
 proc spread_pins {ports edge from to} {
     global die_width die_height
     set count [llength $ports]
@@ -151,10 +153,10 @@ proc spread_pins {ports edge from to} {
         set along [expr {$from + ($index + 0.5) * $step}]
         set along [expr {0.012 + round(($along - 0.012) / 0.048) * 0.048}]
         switch $edge {
-            west  { place_pin -pin_name $port -layer M4 -location [list 0 $along]           -pin_size {0.24 0.024} }
-            east  { place_pin -pin_name $port -layer M4 -location [list $die_width $along]  -pin_size {0.24 0.024} }
-            south { place_pin -pin_name $port -layer M5 -location [list $along 0]           -pin_size {0.024 0.24} }
-            north { place_pin -pin_name $port -layer M5 -location [list $along $die_height] -pin_size {0.024 0.24} }
+            west  { place_pin -pin_name $port -layer M4 -location [list 0.12 $along]                  -pin_size {0.24 0.024} }
+            east  { place_pin -pin_name $port -layer M4 -location [list [expr {$die_width - 0.12}] $along]  -pin_size {0.24 0.024} }
+            south { place_pin -pin_name $port -layer M5 -location [list $along 0.12]                  -pin_size {0.024 0.24} }
+            north { place_pin -pin_name $port -layer M5 -location [list $along [expr {$die_height - 0.12}]] -pin_size {0.024 0.24} }
         }
         incr index
     }
