@@ -35,8 +35,7 @@ puts "Clock tree: [dict size $macro_clocks] macro clock pins set aside"
 clock_tree_synthesis \
     -root_buf              BUFx12_ASAP7_75t_L \
     -buf_list              {BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable \
-    -balance_levels
+    -sink_clustering_enable
 
 repair_clock_nets
 
@@ -111,14 +110,151 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 
 # =============================================================================
+# Gated branches on the free tree's mean
+# =============================================================================
+
+# The tree builder puts the clock gates on a tree of their own and balances
+# it against the registers only coarsely: on the tree of cts_1 the gated
+# groups' mean arrivals at SS spread from 355 to 454 ps around the free
+# registers' 420 ps. The port registers hang on the free tree and must lie
+# within 30 ps of the mean of all registers, and a shift path from a late
+# branch into an early one needs hold buffers. Each gate whose registers
+# arrive more than 10 ps before the free registers' mean gets a buffer ahead
+# of its clock pin, round by round.
+set ::clock_tree_built 1
+read_functional_constraints
+
+set groups {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq "core_clk"} {
+        dict lappend groups [clock_gate_of $inst] [string map {\\ ""} [$inst getName]]
+    }
+}
+
+proc delay_clock_gate {gate name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set cell   [$block findInst $gate]
+    set pin    [$cell findITerm CLK]
+    set source [$pin getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $pin disconnect
+    $pin connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    lassign [$cell getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Buffers ahead of the free tree's root, found from a free register up
+# through the tree's buffers to the buffer whose input is the port's net
+proc delay_free_tree {count} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [clock_source [$inst findITerm CLK]] eq "core_clk"
+            && [clock_gate_of $inst] eq ""} {
+            set register $inst
+            break
+        }
+    }
+    set net [[$register findITerm CLK] getNet]
+    set root ""
+    while {[llength [$net getBTerms]] == 0} {
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set root [$candidate getInst]
+            }
+        }
+        set net [[$root findITerm A] getNet]
+    }
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set pin [$root findITerm A]
+    lassign [$root getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set source [$pin getNet]
+        set buffer [odb::dbInst_create $block $master delaybuf_free_$index]
+        set new    [odb::dbNet_create $block delaybuf_free_$index]
+        $new setSigType CLOCK
+        $pin disconnect
+        $pin connect $new
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $new
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set pin [$buffer findITerm A]
+    }
+    puts "Clock tree: $count buffers ahead of the free tree's root [$root getName]"
+}
+
+set delays 0
+for {set round 1} {$round <= 10} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        dict set arrivals [get_full_name [$pin instance]] [dict get $corners slow]
+    }
+    set means {}
+    dict for {gate names} $groups {
+        set sum 0.0
+        foreach name $names {
+            set sum [expr {$sum + [dict get $arrivals $name]}]
+        }
+        dict set means $gate [expr {$sum / [llength $names]}]
+    }
+    set target [dict get $means ""]
+    set early {}
+    dict for {gate mean} $means {
+        if {$gate ne "" && $target - $mean > 10e-12} {
+            lappend early $gate
+        }
+    }
+    set spread [lmap mean [dict values $means] {expr {1e12 * ($mean - $target)}}]
+    puts [format "Clock tree: round %d, free registers' mean %.1f ps, gated groups %+.1f to %+.1f ps, %d early" \
+        $round [expr {1e12 * $target}] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] [llength $early]]
+    # A gated group far later than the free registers: the free tree is
+    # delayed first (about 20 ps a buffer), and the other groups follow it
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    if {$round == 1 && $latest - $target > 20e-12} {
+        delay_free_tree [expr {int(round(($latest - $target - 10e-12) / 20e-12))}]
+        continue
+    }
+    if {[llength $early] == 0} {
+        break
+    }
+    foreach gate $early {
+        delay_clock_gate $gate delaybuf_gate_$delays
+        incr delays
+    }
+}
+puts "Clock tree: $delays buffers ahead of clock gates"
+
+# Port registers within 20 ps of the mean of all registers at both corners,
+# against the limit of 30 ps
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set changes [balance_port_registers 20]
+    puts "Clock tree: round $round, $changes port register changes"
+    if {$changes == 0} {
+        break
+    }
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# =============================================================================
 # Timing repair
 # =============================================================================
 
 # The port budgets count from the mean arrival of the built tree, so the
 # constraints are read again with propagated clocks
-set ::clock_tree_built 1
 read_functional_constraints
 estimate_parasitics -placement
+report_port_registers $build_dir/reports/cts_port_registers.rpt
 
 report_clock_skew > $build_dir/reports/cts_skew.rpt
 puts [format "Clock tree: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
@@ -152,5 +288,7 @@ puts [format "Clock tree: after repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $build_dir/reports/cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $build_dir/reports/cts_hold.rpt
+
+puts [format "Clock tree: port registers within %.1f ps of the mean" [report_port_registers $build_dir/reports/cts_port_registers_repaired.rpt]]
 
 save_stage 9_cts
