@@ -34,7 +34,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD  := env BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
              openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan place cts groute droute final views reports signoff ci ci-signoff ci-flow check-floorplan check-floorplan-fails check-constraints-fails early clean-flow FORCE
+.PHONY: all flow synth floorplan place cts groute droute final views reports signoff signoff-checks ci ci-signoff ci-flow check-floorplan check-floorplan-fails check-constraints-fails early clean-flow FORCE
 
 all: flow
 
@@ -131,7 +131,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 
 views: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.spef \
-       $(BUILD)/torne_sas_slow.lib $(BUILD)/torne_sas_fast.lib
+       $(BUILD)/torne_sas_slow.lib $(BUILD)/torne_sas_typical.lib $(BUILD)/torne_sas_fast.lib
 
 # =============================================================================
 # Reports at placement
@@ -199,17 +199,37 @@ ci-flow: $(REPORTS)/ci_checks.log
 # Sign-off from a clean checkout
 # =============================================================================
 
-# Rebuilds every stage and view, then runs the command and the project's own
-# scripts; the first failure stops it
+# Rebuilds every stage and view, then runs the command and every one of the
+# project's own scripts, whatever the others give; the target fails when any
+# of them fails, and ends with a line for each. The command and the two
+# netlist simulations run side by side.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory flow final views
-	signoff run signoff/torne_sas.toml 2>&1 | tee build/signoff/torne_sas.log
-	scripts/four_state/run.sh
-	scripts/four_state/run.sh --netlist $(BUILD)/final.v
-	scripts/scan_shift/run.sh $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt
-	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(OPENROAD) flow/report_final.tcl
+	$(MAKE) --no-print-directory signoff-checks
+
+SIGNOFF_LOGS := build/signoff/logs
+
+# step NAME, COMMAND: writes NAME.log and a line NAME PASS or FAIL
+define signoff_step
+	{ if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo "$(1) PASS"; else echo "$(1) FAIL"; fi; } > $(SIGNOFF_LOGS)/$(1).result
+endef
+
+signoff-checks:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_step,signoff,signoff run signoff/torne_sas.toml --record -j $(THREADS)) & \
+	$(call signoff_step,four_state_netlist,scripts/four_state/run.sh --netlist $(BUILD)/final.v) & \
+	$(call signoff_step,scan_shift,scripts/scan_shift/run.sh $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt) & \
+	$(call signoff_step,four_state_rtl,scripts/four_state/run.sh); \
+	$(call signoff_step,floorplan,env CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl); \
+	$(call signoff_step,utilization_placed,env STAGE=4_tap $(OPENROAD) flow/report_final.tcl); \
+	$(call signoff_step,utilization_vt_final,$(OPENROAD) flow/report_final.tcl); \
+	wait; \
+	echo "make signoff: logs in $(SIGNOFF_LOGS)"; \
+	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
+	grep -h '^FIGURE' $(SIGNOFF_LOGS)/utilization_*.log; \
+	cat $(SIGNOFF_LOGS)/*.result | tee $(SIGNOFF_LOGS)/summary.txt; \
+	! grep -q FAIL $(SIGNOFF_LOGS)/summary.txt
 
 # =============================================================================
 # Continuous integration

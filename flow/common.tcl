@@ -103,3 +103,235 @@ proc clock_source {iterm} {
     }
     return ""
 }
+
+# Registers on the functional ports' paths: those an input reaches and those
+# an output is driven from, through logic only, clock, reset and scan ports
+# aside. Traced in the database (OpenSTA's get_fanin crashes on this design).
+proc port_registers {} {
+    set skip {core_clk ring_clk core_rst_n ring_rst_n scan_en scan_mode}
+    set instances {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$name in $skip || [string match scan_* $name] || $net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list $net]
+        set seen [dict create [$net getName] 1]
+        while {[llength $queue] > 0} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            foreach iterm [$net getITerms] {
+                if {$input == [$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[string match SDFH* [$master getName]]} {
+                    if {!$input || [[$iterm getMTerm] getName] eq "D"} {
+                        dict set instances [string map {\\ ""} [$inst getName]] $name
+                    }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$next eq "NULL" || [$other isOutputSignal] != $input || [$next getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {![dict exists $seen [$next getName]]} {
+                        dict set seen [$next getName] 1
+                        lappend queue $next
+                    }
+                }
+            }
+        }
+    }
+    return $instances
+}
+
+# Clock arrival of each port register against its clock's mean at every
+# corner, from the same latencies as the constraints' port budgets; writes
+# the registers worst first and returns the largest offset in ps
+proc report_port_registers {file} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set means {}
+    dict for {clock pins} $latencies {
+        set sums {}
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend sums $corner $time
+            }
+        }
+        dict for {corner values} $sums {
+            dict set means $clock $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        }
+    }
+    set registers [port_registers]
+    set rows {}
+    dict for {clock pins} $latencies {
+        dict for {pin corners} $pins {
+            set inst [get_full_name [$pin instance]]
+            if {![dict exists $registers $inst]} {
+                continue
+            }
+            set worst 0.0
+            set text ""
+            dict for {corner time} $corners {
+                set offset [expr {1e12 * ($time - [dict get $means $clock $corner])}]
+                append text [format " %s %+.1f" $corner $offset]
+                if {abs($offset) > abs($worst)} {
+                    set worst $offset
+                }
+            }
+            lappend rows [list $worst $inst [dict get $registers $inst] $clock $text]
+        }
+    }
+    set rows [lsort -real -decreasing -index 0 [lmap row $rows {lreplace $row 0 0 [expr {abs([lindex $row 0])}] [lindex $row 0]}]]
+    set out [open $file w]
+    dict for {clock corners} $means {
+        dict for {corner mean} $corners {
+            puts $out [format "mean %s %s %.1f ps" $clock $corner [expr {1e12 * $mean}]]
+        }
+    }
+    foreach row $rows {
+        lassign $row size worst inst port clock text
+        puts $out [format "%7.1f %-10s %-60s %-16s%s" $worst $clock $inst $port $text]
+    }
+    close $out
+    return [expr {[llength $rows] ? [lindex $rows 0 0] : 0.0}]
+}
+
+# Clock gate that drives a flop's clock pin, through buffers and inverters;
+# empty for a flop on the free tree
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$source getName]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set net [[$source findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Port registers pulled toward the mean arrival of their clock's registers:
+# an early one gets a buffer ahead of its clock pin (one for the early
+# registers of each leaf net), a late one moves to the earliest leaf net of
+# the free tree within 60 um. Returns the number of changes.
+set ::port_delay_buffers 0
+proc balance_port_registers {limit_ps} {
+    set block [ord::get_db_block]
+    set limit [expr {$limit_ps * 1e-12}]
+    set names {}
+    foreach inst [$block getInsts] {
+        dict set names [string map {\\ ""} [$inst getName]] $inst
+    }
+    set registers [port_registers]
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set changes 0
+    dict for {clock pins} $latencies {
+        # Means at each corner, and each leaf net's mean at the slow one
+        set sums {}
+        set leaf_times {}
+        set leaf_free {}
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend sums $corner $time
+            }
+            set inst [dict get $names [get_full_name [$pin instance]]]
+            set net [[$inst findITerm CLK] getNet]
+            if {![dict exists $leaf_times [$net getName]]} {
+                dict set leaf_free [$net getName] [expr {[clock_gate_of $inst] eq ""}]
+            }
+            dict lappend leaf_times [$net getName] [lindex [dict values $corners] 0]
+        }
+        set means [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+        set early {}
+        dict for {pin corners} $pins {
+            set name [get_full_name [$pin instance]]
+            if {![dict exists $registers $name]} {
+                continue
+            }
+            set offsets [lmap {corner time} $corners {expr {$time - [dict get $means $corner]}}]
+            set inst [dict get $names $name]
+            set iterm [$inst findITerm CLK]
+            if {[tcl::mathfunc::min {*}$offsets] < -$limit} {
+                dict lappend early [[$iterm getNet] getName] $iterm
+            } elseif {[tcl::mathfunc::max {*}$offsets] > $limit && [clock_gate_of $inst] eq ""} {
+                # The earliest free leaf net nearby that is at least 10 ps earlier
+                lassign [$inst getLocation] x y
+                set own [lindex [dict values $corners] 0]
+                set best ""
+                set best_time [expr {$own - 10e-12}]
+                dict for {net_name times} $leaf_times {
+                    set net [$block findNet $net_name]
+                    set driver ""
+                    foreach candidate [$net getITerms] {
+                        if {[$candidate isOutputSignal]} {
+                            set driver [$candidate getInst]
+                        }
+                    }
+                    if {$driver eq "" || ![string match clkbuf* [$driver getName]] || ![dict get $leaf_free $net_name]} {
+                        continue
+                    }
+                    lassign [$driver getLocation] dx dy
+                    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                    if {abs($dx - $x) + abs($dy - $y) < 60000 && $mean < $best_time} {
+                        set best $net
+                        set best_time $mean
+                    }
+                }
+                if {$best ne ""} {
+                    $iterm disconnect
+                    $iterm connect $best
+                    puts [format "Port registers: %s moved to %s, %.1f ps earlier" $name [$best getName] [expr {1e12 * ($own - $best_time)}]]
+                    incr changes
+                } else {
+                    puts [format "Port registers: %s is late by %.1f ps, no earlier leaf nearby" $name [expr {1e12 * [tcl::mathfunc::max {*}$offsets]}]]
+                }
+            }
+        }
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        dict for {net_name iterms} $early {
+            set source [$block findNet $net_name]
+            set index [incr ::port_delay_buffers]
+            set buffer [odb::dbInst_create $block $master delaybuf_port_$index]
+            set net [odb::dbNet_create $block delaybuf_port_$index]
+            $net setSigType CLOCK
+            set x 0
+            set y 0
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+                lassign [[$iterm getInst] getLocation] ix iy
+                incr x $ix
+                incr y $iy
+            }
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $net
+            $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+            $buffer setPlacementStatus PLACED
+            puts "Port registers: [llength $iterms] early registers of $net_name behind delaybuf_port_$index"
+            incr changes
+        }
+    }
+    return $changes
+}

@@ -13,6 +13,7 @@ set cells 0
 set cell_area  0.0
 set macro_area 0.0
 set physical_area 0.0
+set tap_area 0.0
 foreach vt {L SL R} {
     set count($vt) 0
 }
@@ -24,8 +25,12 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
-    if {[string match FILLER* $name] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
         set physical_area [expr {$physical_area + $area}]
+        continue
+    }
+    if {[string match TAPCELL* $name]} {
+        set tap_area [expr {$tap_area + $area}]
         continue
     }
     incr cells
@@ -37,9 +42,18 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 
+# Utilization as the specification defines it (Outline): standard cells,
+# scan flops and taps, plus the macros, over the core area. Read on the
+# database after taps and before placement (STAGE=4_tap) it is the figure
+# before timing repair; read on the final database it includes the tree,
+# the repair and hold buffers.
+puts "FIGURE stage $stage"
 puts "FIGURE cells $cells"
 puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
-puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "FIGURE tap_area_um2 %.1f" $tap_area]
+puts [format "FIGURE macro_area_um2 %.1f" $macro_area]
+puts [format "FIGURE core_area_um2 %.1f" $core_area]
+puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 foreach vt {L SL R} {
     puts [format "FIGURE vt_%s_cells %d (%.1f %%)" $vt $count($vt) [expr {100.0 * $count($vt) / $cells}]]
 }

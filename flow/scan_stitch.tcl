@@ -87,15 +87,38 @@ proc units {insts} {
 # =============================================================================
 
 # Each chain runs north through the west half of its strip and back south
-# through the east half, so that both ends lie near its pins on the south edge
+# through the east half, so that both ends lie near its pins on the south
+# edge. Flops behind one clock gate follow each other: the tree balances a
+# gated branch against the free one only coarsely, and a shift path between
+# two branches needs hold buffers (run cts_1: 8,892). The groups keep the
+# order of their mean position on the loop.
 proc loop_order {units} {
     set by_x [lsort -integer -index 0 $units]
     set half [expr {[llength $by_x] / 2}]
     set west [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
     set east [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
-    set order {}
+    set groups {}
+    set positions {}
+    set position 0
     foreach unit [concat $west $east] {
-        lappend order {*}[lindex $unit 2]
+        set gate [clock_gate_of [lindex $unit 2 0]]
+        dict lappend groups $gate $unit
+        dict lappend positions $gate $position
+        incr position
+    }
+    set keyed {}
+    dict for {gate members} $positions {
+        set sum 0
+        foreach member $members {
+            incr sum $member
+        }
+        lappend keyed [list [expr {double($sum) / [llength $members]}] $gate]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $keyed] {
+        foreach unit [dict get $groups [lindex $entry 1]] {
+            lappend order {*}[lindex $unit 2]
+        }
     }
     return $order
 }

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 # One corner a session: with both loaded, the fast view takes the slow
 # clock-to-output
 set corner $::env(CORNER)
-set kind   [dict get {slow SS fast FF} $corner]
+set kind   [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         read_liberty [lindex [glob $library_dir/asap7sc7p5t_${group}_${vt}_${kind}_nldm_*.lib*] 0]
