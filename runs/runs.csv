@@ -13,3 +13,5 @@ ci_1,legal placement (make ci),8,,18491,77,,226.69 x 161.46,,,,,not run,not run,
 groute_3,global route,8,,18491,77,,226.69 x 161.46,,-304.3,-155776.7,-129.4,0,not run,clock tree buffers fixed before hold repair; no repair after global route
 ci_2,legal placement (make ci),8,,18491,77,,226.69 x 161.46,,,,,not run,not run,clean clone with an empty HOME at b188b50: .ci/run passed in 1514 s; function checks 16 min (mutants 11); flow and checks 9 min
 groute_4,global route,8,,18491,77,,226.69 x 161.46,,-22.2,-673.0,-22.8,0,not run,tree of groute_3 routed with -critical_nets_percentage 20 -resistance_aware; -33.0/-1113.7/-20.3 with -resistance_aware alone; no repair
+place_3,legal placement,8,90820,,77,,225.56 x 161.46,55.84,10.0,0.0,,not run,not run,RTL 3b04280 (bias select a cycle ahead); stitch by clock gate; pins inside the die; ideal clocks
+cts_2,clock tree,8,,,77,,225.56 x 161.46,,1.7,0.0,0.0,not run,not run,gated groups balanced (2 free-root and 161 gate buffers); port registers within 26.4 ps of the mean; 2625 hold buffers
