@@ -34,7 +34,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD  := env BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
              openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan place cts groute droute final views reports signoff signoff-checks ci ci-signoff ci-flow check-floorplan check-floorplan-fails check-constraints-fails early clean-flow FORCE
+.PHONY: all flow synth floorplan place cts groute droute eco final views reports signoff signoff-checks ci ci-signoff ci-flow check-floorplan check-floorplan-fails check-constraints-fails early clean-flow FORCE
 
 all: flow
 
@@ -92,13 +92,23 @@ $(eval $(call own_stage,8_legal,7_stitch,flow/legalize.tcl,constraints/func.sdc)
 $(eval $(call own_stage,9_cts,8_legal,flow/clock_tree.tcl,constraints/func.sdc))
 $(eval $(call own_stage,10_groute,9_cts,flow/global_route.tcl,constraints/func.sdc))
 $(eval $(call own_stage,11_droute,10_groute,flow/detail_route.tcl,))
-$(eval $(call own_stage,final,11_droute,flow/finish.tcl,))
+
+# The timing ECO reads the routed wires' parasitics, extracted in a session
+# of their own
+$(BUILD)/11_droute.spef: $(BUILD)/11_droute.odb flow/extract.tcl
+	STAGE=11_droute $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_11_droute.log
+
+$(eval $(call own_stage,12_eco,11_droute,flow/eco.tcl,constraints/func.sdc flow/extract.tcl))
+$(BUILD)/12_eco.odb: | $(BUILD)/11_droute.spef
+
+$(eval $(call own_stage,final,12_eco,flow/finish.tcl,))
 
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/8_legal.odb
 cts: $(BUILD)/9_cts.odb
 groute: $(BUILD)/10_groute.odb
 droute: $(BUILD)/11_droute.odb
+eco: $(BUILD)/12_eco.odb
 final: $(BUILD)/final.odb
 
 # =============================================================================
