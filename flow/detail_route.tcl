@@ -8,11 +8,10 @@ open_stage 10_groute
 
 set reports $build_dir/reports
 
+set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    M7 \
-    -output_drc           $reports/route_drc.rpt \
-    -droute_end_iter      64 \
-    -verbose              1
+    -output_drc      $reports/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose         1
 
 save_stage 11_droute

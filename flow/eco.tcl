@@ -94,12 +94,11 @@ puts "ECO: $changed new, resized or moved cells, [dict size $nets] nets to route
 global_route -end_incremental
 
 if {$changed > 0} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route \
-        -bottom_routing_layer M2 \
-        -top_routing_layer    M7 \
-        -output_drc           $reports/eco_drc.rpt \
-        -droute_end_iter      64 \
-        -verbose              1
+        -output_drc      $reports/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose         1
 }
 global_connect
 
