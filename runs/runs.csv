@@ -16,3 +16,4 @@ groute_4,global route,8,,18491,77,,226.69 x 161.46,,-22.2,-673.0,-22.8,0,not run
 place_3,legal placement,8,90820,,77,,225.56 x 161.46,55.84,10.0,0.0,,not run,not run,RTL 3b04280 (bias select a cycle ahead); stitch by clock gate; pins inside the die; ideal clocks
 cts_2,clock tree,8,,,77,,225.56 x 161.46,,1.7,0.0,0.0,not run,not run,gated groups balanced (2 free-root and 161 gate buffers); port registers within 26.4 ps of the mean; 2625 hold buffers
 groute_5,global route,8,98035,,77,15335,225.56 x 161.46,61.92,0.0,0.0,-2.6,0,not run,cts_2 routed with critical nets on low-resistance layers; repair on global routes (196+149 buffers; 150 hold buffers); Vt L 29.3% SL 22.6% R 48.0%
+ci_3,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at d0318ab with THREADS=4: .ci/run passed in 1498 s; bench 16 items and coverage 421 s; mutants 634 s
