@@ -92,7 +92,14 @@ setup_drain_state() {
             "s/pending_count <= \\{1'b0, list_last_rank\\} \\+ 7'd1;/pending_count <= {1'b0, list_last_rank};/" || return 1
     fi
     insert_before "$case_dir/fetch_scheduler_checked.sv" "endmodule" "$proof_dir/drain_state_invariants.svh" || return 1
-    echo drain_state.sby
+
+    # One task for each invariant, the first being the one the mutant needs
+    local invariants="0"
+    [ "$bad_depth" != 0 ] || invariants=$(seq 0 9)
+    for invariant in $invariants; do
+        sed "s/-DINVARIANT=0 /-DINVARIANT=$invariant /" "$case_dir/drain_state.sby" > "$case_dir/drain_state_$invariant.sby"
+        echo "drain_state_$invariant.sby"
+    done
 }
 
 # Survivor 100 of the seed-2 draw: fill enable of group 3 without write_valid
@@ -149,26 +156,36 @@ for name in $cases; do
 
     # A bad input is searched from reset deep enough to reach its difference
     if [ "$bad_depth" != 0 ]; then
-        sed -i "s/^depth .*/depth $bad_depth/" "$case_dir/$sby_file"
+        for sby_name in $sby_file; do
+            sed -i "s/^depth .*/depth $bad_depth/" "$case_dir/$sby_name"
+        done
     fi
-
-    start=$(date +%s)
-    (cd "$case_dir" && timeout "$time_limit" sby -f "$sby_file" > sby.log 2>&1)
-    status=$?
-    seconds=$(( $(date +%s) - start ))
 
     # Only a finished run counts, a time-out or a crash is a failure of the case
-    result=$(grep -o 'DONE (\(PASS\|FAIL\)' "$case_dir/sby.log" | tail -1 | sed 's/DONE (//')
-    if [ "$status" = 124 ]; then
-        result="TIMEOUT"
-    elif [ -z "$result" ]; then
-        result="ERROR"
-    fi
+    start=$(date +%s)
+    result=PASS
+    for sby_name in $sby_file; do
+        log=$case_dir/${sby_name%.sby}.log
+        (cd "$case_dir" && timeout "$time_limit" sby -f "$sby_name" > "$log" 2>&1)
+        status=$?
+        task_result=$(grep -o 'DONE (\(PASS\|FAIL\)' "$log" | tail -1 | sed 's/DONE (//')
+        if [ "$status" = 124 ]; then
+            task_result=TIMEOUT
+        elif [ -z "$task_result" ]; then
+            task_result=ERROR
+        fi
+        if [ "$task_result" != PASS ]; then
+            result="$task_result in $sby_name"
+            [ "$task_result" = FAIL ] && result=FAIL
+            break
+        fi
+    done
+    seconds=$(( $(date +%s) - start ))
 
     if [ "$result" = "$expected" ]; then
         echo "$name: $result as expected in $seconds s"
     else
-        echo "$name: $result, expected $expected ($seconds s, see $case_dir/sby.log)"
+        echo "$name: $result, expected $expected ($seconds s, see the logs in $case_dir)"
         failures=$((failures + 1))
     fi
 done
