@@ -132,21 +132,8 @@ foreach inst [$block getInsts] {
 }
 
 proc delay_clock_gate {gate name} {
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    set cell   [$block findInst $gate]
-    set pin    [$cell findITerm CLK]
-    set source [$pin getNet]
-    set buffer [odb::dbInst_create $block $master $name]
-    set net    [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    $pin disconnect
-    $pin connect $net
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    lassign [$cell getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
+    insert_clock_buffer [$pin getNet] [list $pin] BUFx2_ASAP7_75t_L $name
 }
 
 # Buffers ahead of the free tree's root, found from a free register up
@@ -170,20 +157,9 @@ proc delay_free_tree {count} {
         }
         set net [[$root findITerm A] getNet]
     }
-    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set pin [$root findITerm A]
-    lassign [$root getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-        set source [$pin getNet]
-        set buffer [odb::dbInst_create $block $master delaybuf_free_$index]
-        set new    [odb::dbNet_create $block delaybuf_free_$index]
-        $new setSigType CLOCK
-        $pin disconnect
-        $pin connect $new
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $new
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set buffer [insert_clock_buffer [$pin getNet] [list $pin] BUFx2_ASAP7_75t_L delaybuf_free_$index]
         set pin [$buffer findITerm A]
     }
     puts "Clock tree: $count buffers ahead of the free tree's root [$root getName]"

@@ -232,11 +232,35 @@ proc clock_gate_of {inst} {
     return ""
 }
 
+# A clock buffer of the given cell, fed from the source net, that takes over
+# the given pins; placed at their centre for legalization
+proc insert_clock_buffer {source iterms cell name} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net    [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 # Port registers pulled toward the mean arrival of their clock's registers:
-# an early one gets a buffer ahead of its clock pin (one for the early
-# registers of each leaf net), a late one moves to the earliest leaf net of
-# the free tree within 60 um. Returns the number of changes.
+# the early registers of a leaf net get a buffer ahead of their clock pins,
+# a late one moves to an earlier leaf net nearby. Returns the number of
+# changes.
 set ::port_delay_buffers 0
+set ::port_moves {}
 proc balance_port_registers {limit_ps} {
     set block [ord::get_db_block]
     set limit [expr {$limit_ps * 1e-12}]
@@ -248,23 +272,44 @@ proc balance_port_registers {limit_ps} {
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     set changes 0
     dict for {clock pins} $latencies {
-        # Means at each corner, and each leaf net's mean at the slow one
+        # Means at each corner
         set sums {}
-        set leaf_times {}
-        set leaf_free {}
+        set early {}
+        set late {}
+        set leaf_sums {}
         dict for {pin corners} $pins {
             dict for {corner time} $corners {
                 dict lappend sums $corner $time
             }
-            set inst [dict get $names [get_full_name [$pin instance]]]
-            set net [[$inst findITerm CLK] getNet]
-            if {![dict exists $leaf_times [$net getName]]} {
-                dict set leaf_free [$net getName] [expr {[clock_gate_of $inst] eq ""}]
+            set net [[[dict get $names [get_full_name [$pin instance]]] findITerm CLK] getNet]
+            dict lappend leaf_sums [$net getName] [lindex [dict values $corners] 0]
+        }
+        set leaf_times {}
+        set leaf_free {}
+        set leaf_drivers {}
+        dict for {net_name times} $leaf_sums {
+            set net [$block findNet $net_name]
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
             }
-            dict lappend leaf_times [$net getName] [lindex [dict values $corners] 0]
+            if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+                continue
+            }
+            dict set leaf_times $net_name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            dict set leaf_drivers $net_name [$driver getLocation]
+            set free 0
+            foreach iterm [$net getITerms] {
+                if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                    set free [expr {[clock_gate_of [$iterm getInst]] eq ""}]
+                    break
+                }
+            }
+            dict set leaf_free $net_name $free
         }
         set means [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-        set early {}
         dict for {pin corners} $pins {
             set name [get_full_name [$pin instance]]
             if {![dict exists $registers $name]} {
@@ -275,60 +320,52 @@ proc balance_port_registers {limit_ps} {
             set iterm [$inst findITerm CLK]
             if {[tcl::mathfunc::min {*}$offsets] < -$limit} {
                 dict lappend early [[$iterm getNet] getName] $iterm
-            } elseif {[tcl::mathfunc::max {*}$offsets] > $limit && [clock_gate_of $inst] eq ""} {
-                # The earliest free leaf net nearby that is at least 10 ps earlier
-                lassign [$inst getLocation] x y
-                set own [lindex [dict values $corners] 0]
-                set best ""
-                set best_time [expr {$own - 10e-12}]
-                dict for {net_name times} $leaf_times {
-                    set net [$block findNet $net_name]
-                    set driver ""
-                    foreach candidate [$net getITerms] {
-                        if {[$candidate isOutputSignal]} {
-                            set driver [$candidate getInst]
-                        }
-                    }
-                    if {$driver eq "" || ![string match clkbuf* [$driver getName]] || ![dict get $leaf_free $net_name]} {
-                        continue
-                    }
-                    lassign [$driver getLocation] dx dy
-                    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-                    if {abs($dx - $x) + abs($dy - $y) < 60000 && $mean < $best_time} {
-                        set best $net
-                        set best_time $mean
-                    }
-                }
-                if {$best ne ""} {
-                    $iterm disconnect
-                    $iterm connect $best
-                    puts [format "Port registers: %s moved to %s, %.1f ps earlier" $name [$best getName] [expr {1e12 * ($own - $best_time)}]]
-                    incr changes
-                } else {
-                    puts [format "Port registers: %s is late by %.1f ps, no earlier leaf nearby" $name [expr {1e12 * [tcl::mathfunc::max {*}$offsets]}]]
-                }
+            } elseif {[tcl::mathfunc::max {*}$offsets] > $limit && [dict exists $leaf_times [[$iterm getNet] getName]]} {
+                dict lappend late [[$iterm getNet] getName] $iterm
             }
         }
-        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-        dict for {net_name iterms} $early {
-            set source [$block findNet $net_name]
-            set index [incr ::port_delay_buffers]
-            set buffer [odb::dbInst_create $block $master delaybuf_port_$index]
-            set net [odb::dbNet_create $block delaybuf_port_$index]
-            $net setSigType CLOCK
-            set x 0
-            set y 0
+
+        # A late register moves to the earliest free leaf net within 80 um
+        # that is at least 10 ps earlier and has taken fewer than eight moved
+        # registers: with no cap, one leaf took 49 and its clock pins
+        # reached 62 ps of slew at TT on global routes (cts_2)
+        dict for {net_name iterms} $late {
             foreach iterm $iterms {
+                set inst [$iterm getInst]
+                if {[clock_gate_of $inst] ne ""} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                set own [dict get $leaf_times $net_name]
+                set best ""
+                set best_time [expr {$own - 10e-12}]
+                dict for {candidate time} $leaf_times {
+                    if {![dict get $leaf_free $candidate] || [dict exists $::port_moves $candidate]
+                        && [dict get $::port_moves $candidate] >= 8} {
+                        continue
+                    }
+                    lassign [dict get $leaf_drivers $candidate] dx dy
+                    if {abs($dx - $x) + abs($dy - $y) < 80000 && $time < $best_time} {
+                        set best $candidate
+                        set best_time $time
+                    }
+                }
+                set name [$inst getName]
+                if {$best eq ""} {
+                    puts [format "Port registers: %s is late, no earlier leaf nearby" $name]
+                    continue
+                }
                 $iterm disconnect
-                $iterm connect $net
-                lassign [[$iterm getInst] getLocation] ix iy
-                incr x $ix
-                incr y $iy
+                $iterm connect [$block findNet $best]
+                dict incr ::port_moves $best
+                puts [format "Port registers: %s moved to %s, %.1f ps earlier" $name $best [expr {1e12 * ($own - $best_time)}]]
+                incr changes
             }
-            [$buffer findITerm A] connect $source
-            [$buffer findITerm Y] connect $net
-            $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-            $buffer setPlacementStatus PLACED
+        }
+
+        dict for {net_name iterms} $early {
+            set index [incr ::port_delay_buffers]
+            insert_clock_buffer [$block findNet $net_name] $iterms BUFx2_ASAP7_75t_L delaybuf_port_$index
             puts "Port registers: [llength $iterms] early registers of $net_name behind delaybuf_port_$index"
             incr changes
         }
