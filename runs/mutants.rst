@@ -1,5 +1,5 @@
 .. =============================================================================
-.. mutants.rst  -  Mutant runs and the tests added for survivors
+.. mutants.rst  -  Mutant runs, tests and proofs for survivors
 .. =============================================================================
 
 ========================
@@ -35,6 +35,30 @@ The command's lines for the survivors before the new tests were these.
    survivor 27 (all): rtl/sorter.sv:196: bit 0 of a constant inverted in 'stored_score[slot]', in the logic of g_sorter[3].u_sorter.g_read_score[1].column (Yosys's $memrd_v2, pin ADDR, bit 0 of 6)
    survivor 93 (control): rtl/fetch_scheduler.sv:347: u_core_reset.second_stage stuck at 0 as the condition of 'credit_level[bank] <= '1;', in the logic of u_fetch_scheduler.credit_level
    survivor 100 (control): rtl/merge_unit.sv:211: u_merge_unit.write_valid stuck at 1 in 'write_valid && (write_rank[5:4] == group[1:0])', in the logic of u_merge_unit.g_group[3].fill_enable
+
+The function checks were run again on the design at 945d75a, once on each
+draw, with ``-j 3``. The bench is the
+same as in section 2, because no survivor changes a port. The mutant lines
+were these.
+
+.. code-block:: text
+
+   signoff run signoff/torne_sas.toml --only lock,design,bench,coverage,mutants -j 3
+   PASS  mutants      2 of 2 items passed, 779 s
+           all: 29 of 30 caught (0 others proved equivalent, 1 set aside)
+           control: 20 of 20 caught (0 others proved equivalent)
+           note: survivor 0 (all): rtl/fetch_scheduler.sv:278: 'list_state == DRAIN' stuck at 1, in the logic of u_fetch_scheduler.win
+
+   signoff run signoff/torne_sas.toml --only lock,design,bench,coverage,mutants -j 3 --seed 2
+   PASS  mutants      2 of 2 items passed, 777 s
+           all: 30 of 30 caught (0 others proved equivalent)
+           control: 18 of 20 caught (0 others proved equivalent)
+           note: survivor 93 (control): rtl/fetch_scheduler.sv:347: u_core_reset.second_stage stuck at 0 as the condition of 'credit_level[bank] <= '1;', in the logic of u_fetch_scheduler.credit_level
+           note: survivor 100 (control): rtl/merge_unit.sv:211: u_merge_unit.write_valid stuck at 1 in 'write_valid && (write_rank[5:4] == group[1:0])', in the logic of u_merge_unit.g_group[3].fill_enable
+
+Lock, design, bench and coverage passed in both runs. The command counts a
+mutant as equivalent only by its own proof, which gives up on these three
+after about a minute, so they stay survivors in its lines.
 
 2. Tests added
 ==============
@@ -82,38 +106,143 @@ Credits across a core reset (``test=resets``)
 3. Survivors left
 =================
 
-Three mutants survive the new tests. None was shown to be equivalent, so they
-stay listed here as misses.
+Three mutants survive the bench. For each one the RTL around the mutated line,
+the testbench, the reference model and the TORNE-SAS specification and
+interface were read for a behaviour at the ports that the specification fixes
+and that the mutant changes. None was found, so no test was added, and each
+was taken to a proof instead (section 4). Survivor 93 is proved to change no
+port under the specified reset. Survivors 0 and 100 rest on the drain
+invariants of the fetch scheduler, two of which were not decided, so they
+remain misses.
 
 Survivor 0 (fetch scheduler, state term of the issue)
-   The issue may then be decided outside the drain state. Between lists the
-   specification allows idle cycles and leaves the delay from a scan to its
-   list's first request open, so an earlier first request is not a fault that
-   the bench may flag. A wrong request would be, and none appeared in the
-   twelve runs or in ``test=stalls`` and ``test=resets`` with seeds 3 to 8.
-   No port behaviour that the specification fixes was found to differ.
+   The mutant drops the DRAIN term from the issue of bank 7 alone, so bank 7
+   could issue in IDLE, START or ADVANCE if it held a request there. A bank
+   holds a request only from the ADVANCE edge of a list until its last
+   request of that list leaves. The list leaves DRAIN only with its last
+   request, when the count of pending requests reaches zero, so every bank is
+   then empty. The term is therefore redundant in the design as written, and
+   the mutated issue equals the original one in every reachable state, as far
+   as the invariants of section 4 are proved. An
+   earlier first request would in any case be legal, because the interface,
+   section 5.3, leaves the delay from a scan to its list's first request open.
 
-Survivor 93 (fetch scheduler, reset of the credit level)
-   The specification gives four credits per bank after a core reset, which
-   the new credit test checks with the bank still withholding, and the mutant
-   passes it. The internal reset is high for at least three edges, so a
-   credit level that the other reset registers restore within that time shows
-   no difference. This remains an argument from the port behaviour and not a
-   proof.
+Survivor 93 (fetch scheduler, reset of the credit counter)
+   The mutant lets the credit counter of bank 0 take a returned credit at a
+   reset edge, instead of returning to four. Only the first edge of a reset
+   can see a credit, because that edge also clears the credit input flop. The
+   second edge sets the counter to four in both designs, and between the two
+   edges bank 0 holds no request, so the pick is the same. A difference at the
+   ports needs an internal reset that is high at one edge only. The
+   specification, section 7.3, holds it high at three edges at least, because
+   ``core_rst_n`` must be low for four cycles. A legal test therefore cannot
+   catch it.
 
 Survivor 100 (merge unit, fill enable of list entries 48 to 63)
-   The enable opens the group while no entry is written. The merge writes a
-   list's entries one per cycle without a gap, so the rank it points at
-   between writes is either written next or lies past the list's length
-   (lists of 49 to 63 entries). It would show at the ports only if an entry
-   that belongs to a list were rewritten before the list is issued. The runs
-   that hold a full list in the fill buffer while the next head reaches the
-   shadow lists (``test=review_r1``, a bank withholding for 1,200 cycles at
-   full context) and the lists of 57 to 63 entries in ``test=review_r5`` did
-   not show it.
+   The enable opens group 3 while no entry is written, and the group then
+   rewrites the rank held in the write stage with the block held there.
+   Between lists that is the entry just written, with its own value. A core
+   reset in the middle of a merge at rank 48 or above leaves an entry in the
+   write stage that was never written, and the mutant writes it into the fill
+   buffer. The next list writes every rank from 0 to its last rank before it
+   is handed to the drain buffer, so the stale entry is either overwritten or
+   lies past the list's last rank. The fetch scheduler reads no entry past
+   ``list_last_rank``. Its members are masked with the list length, and its
+   pick reads the first rank of a bank, which is a member of the list.
 
-4. Runtime
+4. Proofs of the survivors
+==========================
+
+``scripts/mutant_proofs/run.sh`` runs the SBY proofs on copies of the RTL
+under ``build/tb_mutants/proofs``. Each copy gets the mutated logic beside
+the original, or the invariants that make the mutated term redundant, and is
+proved by k-induction on smtbmc with z3. Memories are mapped to flops first,
+which took the first two proofs from tens of minutes to seconds. The units
+around the mutated module are replaced by assumptions on its inputs, each of
+which their RTL guarantees. The cases are listed below.
+
+=============== ======================= =============================================== ==========
+Case            Survivor                Assumptions                                     Result
+=============== ======================= =============================================== ==========
+credit_reset    93, fetch scheduler     Reset at start, internal reset high at two      PASS, 5 s
+                                        edges at least (the specification gives three)
+fill_enable     100, merge unit         Reset at start, a hand-off only while the       PASS, 2 s
+                                        shadow lists are free, clock gates taken as
+                                        enables with ``test_enable`` low
+drain_state     0, fetch scheduler      Reset at start, a list stays unchanged while    Undecided
+                                        ``list_full`` is high, ``list_full`` falls only
+                                        after a release or a reset
+=============== ======================= =============================================== ==========
+
+``credit_reset`` keeps the mutant's counter of bank 0 beside the original
+one. The two differ only in the cycle after the first reset edge, while the
+credit input is clear and bank 0 holds no request, and bank 0's ready flag,
+the only reader of the counter, is the same under either. The mutant
+therefore changes no other register and no port.
+
+``fill_enable`` keeps the mutant's fill and drain entries of group 3 beside
+the original ones. They are equal at every rank up to the list's last rank
+while ``list_full`` is high, up to the fill buffer's last rank while it is
+full, and below the write stage's rank during a merge. The fetch scheduler
+reads only ranks up to ``list_last_rank``, which invariant 6 of
+``drain_state`` states for its pick, so the requests are the same once that
+proof is complete.
+
+``drain_state`` proves that no bank holds a request outside DRAIN, which
+makes the DRAIN term of the issue redundant. The claim needs the invariants
+of the drain, so it is split into the ten invariants below. Each task proves
+one of them at an edge, assuming all ten at the edge before, and the ten
+together form one induction. The first attempt, with all of them in one task,
+ran for over 10 minutes without an answer.
+
+=== ========================================================================= ===============
+#   Invariant                                                                 Result
+=== ========================================================================= ===============
+0   No bank holds a request outside DRAIN                                     PASS, 64 s
+1   Outside IDLE, ``list_full`` is high and ``list_release`` low              PASS, 7 s
+2   In START, each bank's start flag is set when it has members              PASS, 10 s
+3   In ADVANCE, the pending count is the list length                         PASS, 6 s
+4   In ADVANCE, each bank's second rank is its lowest member                 PASS, 26 s
+5   In DRAIN, the pending count is the number of ranks still to issue         Undecided
+6   In DRAIN, each bank's first rank is a member of the list                  PASS, 96 s
+7   In DRAIN, a bank has a second rank when it has a member after its first   PASS, 87 s
+8   In DRAIN, the second rank is the next member after the first              PASS, 100 s
+9   In DRAIN, the bank order registers follow the first ranks                 Undecided
+=== ========================================================================= ===============
+
+Invariants 5 and 9 were not decided. Invariant 5 ran for over 15 minutes,
+first with a linear count and then with a balanced tree of sums, and
+invariant 9 ran for 15 minutes, the run's time limit. An undecided proof is
+not a pass, so the induction is incomplete and ``run.sh`` reports
+``drain_state`` as failed. The other eight invariants, survivor 0's among
+them, hold under the ten as hypotheses, and tasks 6 to 8 were run from the
+same files in folders of their own, after the run of tasks 0 to 4 was
+stopped to free its thread. What is left is the count, which asks the solver
+to show that the number of pending ranks falls by one when one rank issues,
+and the order of the banks. Splitting invariant 5 further by the rank that
+issues, so that the changed sum is fixed, is the next step. The fill enable
+proof needs invariant 6 for its last step, so survivor 100 waits on the same
+two invariants.
+
+Each proof was also run on a mutant that is not equivalent, and failed there
+with a trace from reset, as listed below. The drain proof fails in the task of
+invariant 3, the first invariant that the short count breaks, after tasks 0
+to 2 passed to a depth of 8.
+
+==================== ================================================ ======================
+Case                 Mutant that is not equivalent                    Result
+==================== ================================================ ======================
+credit_reset_bad     Bank 0 leaves reset with three credits           FAIL at step 2
+fill_enable_bad      Group 3 takes the writes of group 2              FAIL at step 52
+drain_state_bad      The list count is loaded one short               FAIL at step 3
+==================== ================================================ ======================
+
+5. Runtime
 ==========
 
-The twelve runs take 5.9 s of simulation together (3.4 s before), against
-the 40 s allowed.
+The twelve runs took 6.4 s of simulation together in the run of the default
+draw and 5.4 s in the run of seed 2 (5.9 s when the tests of section 2 were
+added, 3.4 s before them), against the 40 s allowed. The proofs of section 4
+are not part of the bench. ``credit_reset`` and ``fill_enable`` take a few
+seconds each, and ``fill_enable_bad`` about 8 minutes, because its difference
+needs a list of 49 entries.

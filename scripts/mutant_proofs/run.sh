@@ -93,10 +93,9 @@ setup_drain_state() {
     fi
     insert_before "$case_dir/fetch_scheduler_checked.sv" "endmodule" "$proof_dir/drain_state_invariants.svh" || return 1
 
-    # One task for each invariant, the first being the one the mutant needs
-    local invariants="0"
-    [ "$bad_depth" != 0 ] || invariants=$(seq 0 9)
-    for invariant in $invariants; do
+    # One task for each invariant, each assuming all of them at the edge
+    # before, so a bad input fails in the task of the first one it breaks
+    for invariant in $(seq 0 9); do
         sed "s/-DINVARIANT=0 /-DINVARIANT=$invariant /" "$case_dir/drain_state.sby" > "$case_dir/drain_state_$invariant.sby"
         echo "drain_state_$invariant.sby"
     done
