@@ -195,24 +195,24 @@ one of them at an edge, assuming all ten at the edge before, and the ten
 together form one induction. The first attempt, with all of them in one task,
 ran for over 10 minutes without an answer.
 
-=== ========================================================================= ===============
-#   Invariant                                                                 Result
-=== ========================================================================= ===============
-0   No bank holds a request outside DRAIN                                     PASS, 64 s
-1   Outside IDLE, ``list_full`` is high and ``list_release`` low              PASS, 7 s
-2   In START, each bank's start flag is set when it has members              PASS, 10 s
-3   In ADVANCE, the pending count is the list length                         PASS, 6 s
-4   In ADVANCE, each bank's second rank is its lowest member                 PASS, 26 s
-5   In DRAIN, the pending count is the number of ranks still to issue         Undecided
-6   In DRAIN, each bank's first rank is a member of the list                  PASS, 96 s
-7   In DRAIN, a bank has a second rank when it has a member after its first   PASS, 87 s
-8   In DRAIN, the second rank is the next member after the first              PASS, 100 s
-9   In DRAIN, the bank order registers follow the first ranks                 Undecided
-=== ========================================================================= ===============
+=== ======================================================================= ===============
+#   Invariant                                                               Result
+=== ======================================================================= ===============
+0   No bank holds a request outside DRAIN                                   PASS, 64 s
+1   Outside IDLE, ``list_full`` is high and ``list_release`` low            PASS, 7 s
+2   In START, each bank's start flag is set when it has members             PASS, 10 s
+3   In ADVANCE, the pending count is the list length                        PASS, 6 s
+4   In ADVANCE, each bank's second rank is its lowest member                PASS, 26 s
+5   In DRAIN, the pending count is the number of ranks still to issue       Undecided
+6   In DRAIN, each bank's first rank is a member of the list                PASS, 96 s
+7   In DRAIN, a bank has a second rank when it has a member after its first PASS, 87 s
+8   In DRAIN, the second rank is the next member after the first            PASS, 100 s
+9   In DRAIN, the bank order registers follow the first ranks               Undecided
+=== ======================================================================= ===============
 
-Invariants 5 and 9 were not decided. Invariant 5 ran for over 15 minutes,
-first with a linear count and then with a balanced tree of sums, and
-invariant 9 ran for 15 minutes, the run's time limit. An undecided proof is
+Invariants 5 and 9 were not decided. Invariant 5 ran for 7 minutes with a
+linear count and then for 20 minutes, the time limit, with a balanced tree
+of sums, and invariant 9 ran for 15 minutes, its time limit. An undecided proof is
 not a pass, so the induction is incomplete and ``run.sh`` reports
 ``drain_state`` as failed. The other eight invariants, survivor 0's among
 them, hold under the ten as hypotheses, and tasks 6 to 8 were run from the
