@@ -53,3 +53,17 @@ balancing, the rest from the stitch order.
 The tree's clock-pin slew was not read in this run. The port registers are
 measured on placement estimates only; sign-off reads them on extracted
 wires.
+
+4. Clock-pin slew and cts_3
+===========================
+
+The global routes of cts_2 (groute_5) were read at TT with the routes'
+parasitics. Sixteen register clock pins were over 60 ps of slew, the worst
+62.3 ps, all of them query input registers that the port step had moved
+onto one leaf net (49 moves onto ``clknet_leaf_54``, many of them the same
+registers moved again in later rounds). Run cts_3 caps the moves at eight
+registers a leaf within 80 um. It gave port registers within 20.7 ps of the
+mean, setup +1.7 ps, hold 0.0 ps and 2,616 hold buffers after repair, and on
+its global routes (groute_6, repaired: setup +0.2 ps, hold -1.9 ps) no clock
+pin over 46.4 ps at TT. A variant that fed the late registers from a new
+buffer ahead of their leaf put them 52 ps after the mean and was dropped.

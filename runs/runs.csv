@@ -17,3 +17,5 @@ place_3,legal placement,8,90820,,77,,225.56 x 161.46,55.84,10.0,0.0,,not run,not
 cts_2,clock tree,8,,,77,,225.56 x 161.46,,1.7,0.0,0.0,not run,not run,gated groups balanced (2 free-root and 161 gate buffers); port registers within 26.4 ps of the mean; 2625 hold buffers
 groute_5,global route,8,98035,,77,15335,225.56 x 161.46,61.92,0.0,0.0,-2.6,0,not run,cts_2 routed with critical nets on low-resistance layers; repair on global routes (196+149 buffers; 150 hold buffers); Vt L 29.3% SL 22.6% R 48.0%
 ci_3,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at d0318ab with THREADS=4: .ci/run passed in 1498 s; bench 16 items and coverage 421 s; mutants 634 s
+cts_3,clock tree,8,,,77,,225.56 x 161.46,,1.7,0.0,0.0,not run,not run,as cts_2 with at most eight port registers moved onto one leaf within 80 um; port registers within 20.7 ps of the mean; 2616 hold buffers
+groute_6,global route,8,,,77,,225.56 x 161.46,,0.2,0.0,-1.9,0,not run,cts_3 routed and repaired (-28.8/-8.6 ps before repair); clock-pin slew at TT at most 46.4 ps (cts_2's routes: 16 pins over 60 ps; 62.3 ps)
