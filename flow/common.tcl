@@ -233,11 +233,13 @@ proc clock_gate_of {inst} {
 }
 
 # A clock buffer of the given cell, fed from the source net, that takes over
-# the given pins; placed at their centre for legalization
+# the given pins; placed at their centre for legalization. Its net must not
+# take the buffer's name: SPEF's "name:node" then reads as a pin of the
+# buffer, and the net's parasitics are lost (STA-1652).
 proc insert_clock_buffer {source iterms cell name} {
     set block  [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     set x 0
     set y 0
