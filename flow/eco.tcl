@@ -70,6 +70,7 @@ foreach inst $locked {
 
 # The wires of every net on a new, resized or moved cell are routed again
 set changed 0
+set changed_cells {}
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -77,6 +78,7 @@ foreach inst [$block getInsts] {
         continue
     }
     incr changed
+    dict set changed_cells $name 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -84,13 +86,57 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# The router stopped on a pin of an untouched neighbour that a changed cell
+# crowded (DRT-1231, no access point, in the first release run), so the
+# nets of every cell within 1 um of a changed one are routed again too
+set bucket_size 5000
+set buckets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $inst
+}
+set neighbours {}
+foreach name [dict keys $changed_cells] {
+    set box [[$block findInst $name] getBBox]
+    set x_low  [expr {[$box xMin] - 1000}]
+    set x_high [expr {[$box xMax] + 1000}]
+    set y_low  [expr {[$box yMin] - 1000}]
+    set y_high [expr {[$box yMax] + 1000}]
+    for {set bx [expr {$x_low / $bucket_size - 1}]} {$bx <= $x_high / $bucket_size} {incr bx} {
+        for {set by [expr {$y_low / $bucket_size - 1}]} {$by <= $y_high / $bucket_size} {incr by} {
+            if {![dict exists $buckets $bx,$by]} {
+                continue
+            }
+            foreach other [dict get $buckets $bx,$by] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high
+                    && [$other_box yMax] >= $y_low && [$other_box yMin] <= $y_high} {
+                    dict set neighbours [$other getName] $other
+                }
+            }
+        }
+    }
+}
+dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: $changed new, resized or moved cells, [dict size $nets] nets to route again"
+puts "ECO: $changed new, resized or moved cells, [dict size $neighbours] cells beside them, [dict size $nets] nets to route again"
 global_route -end_incremental
 
 if {$changed > 0} {

@@ -41,8 +41,11 @@ puts [format "Global route: before repair, setup WNS %.1f ps, TNS %.1f ps, hold 
 
 global_route -start_incremental
 repair_design
+# Hold on the extracted routes of the first release run was 7.4 ps worse
+# than on the global routes (-10.0 against -2.6 ps), so hold is repaired
+# with a margin here rather than by routing the design again in the ECO
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 
