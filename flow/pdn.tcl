@@ -32,15 +32,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M9 straps are the block's supply pins. M6 and M8 both run east to west, so
 # each crossing of an M6 strap with an M9 strap of its net gets a via stack
-# whose M7 and M8 pads carry no strap.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+# whose M7 and M8 pads carry no strap. The pairs start with VDD, which puts
+# a VDD strap 3.8 um from the west codebook macros' pins rather than 7.4 um
+# (their VDD dropped 2.28% in run signoff_1).
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4 -starts_with POWER
 
 # Vias. Stock via arrays above M6 break the cut spacing of V6 and V8, so the
-# stacks use a cut pitch of 0.114 um.
+# stacks use a cut pitch of 0.114 um. A stack as wide as the M9 strap leaves
+# M7 pads wider than the 640 nm that M7 allows (M7.W.2, 149 markers in
+# run signoff_1), so it has four columns of cuts at most.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 # =============================================================================
 # M8 mesh
