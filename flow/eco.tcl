@@ -49,7 +49,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Slew on the extracted wires: 38 pins of the code memory's read select
+# were up to 22 ps over the 320 ps limit at SS in run signoff_1
 global_route -start_incremental
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 
