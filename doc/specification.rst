@@ -500,13 +500,14 @@ um2 of cells the core at 56% is 17,062 / 0.56 = 30,470 um2. At an aspect ratio
 of 1.4 to 1 that is about 206 um wide and 147 um tall. The outline is
 recomputed from the synthesized netlist, set at RTL freeze and never grown.
 
-The 8-lane netlist of run place_2b has 13,227 um2 of cells, with flops at their
-scan size and taps included, after the synthesis buffers are removed. The
-core at 56% is then (13,227 + 7,062) / 0.56, or 226.69 x 161.46 um on the row
-and site grid, inside a die of 232.85 x 166.32 um (38,727 um2) at a ratio of
-1.400. This outline is not yet frozen. The region table below keeps the
-plan's figures, and the placed picture in the run record shows where each
-unit landed.
+The RTL is frozen at commit 3b04280. Its netlist (run place_3) has 13,123 um2
+of cells, with flops at their scan size, and 152 um2 of taps, after the
+synthesis buffers are removed. The core at 56% is then (13,275 + 7,062) /
+0.56 = 36,316 um2, which on the row and site grid is 225.56 x 161.46 um
+(36,419 um2, 55.84%), inside a die of 232.85 x 166.32 um (38,727 um2) at a
+ratio of 1.400. This outline is the frozen one. The region table below
+keeps the plan's figures, and the placed picture in the run record shows
+where each unit landed.
 
 9.2 Regions
 -----------
