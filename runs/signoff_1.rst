@@ -74,7 +74,7 @@ Figure                                 Value
 =====================================  =======================================
 Setup slack, func, SS / TT / FF        +6.0 / +195.8 / +296.8 ps
 Hold slack, func, SS / TT / FF         +1.4 / -5.0 / -9.2 ps
-Port registers from the mean, SS       29.4 ps (limit 44.45), 456 registers
+Port registers from the mean           29.4 / 27.3 / 25.9 ps at SS / TT / FF
 Clock-pin slew at TT                   56.2 ps at most (limit 60)
 Power, workload at TT                  81.9 mW
 Synthesized cells                      92,457

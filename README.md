@@ -10,7 +10,7 @@ as one ASAP7 macro, `torne_sas`, at 1.125 GHz with eight SRAM macros.
 ![Routed layout, M2 to M7](runs/images/signoff_1_route.png)
 
 The picture shows the final layout of run signoff_1 (release run of commit
-200d56f), drawn from its GDS with M2 to M7 in colour: the eight SRAM macros
+200d56f), drawn from its GDS by `scripts/gds_image.py` with M2 to M7 in colour: the eight SRAM macros
 along the north edge (the four code macros tall, the four codebook macros
 in the north-west corner), the standard-cell area below and east of them.
 The placed picture by unit of run place_2b is `runs/images/place_2b_units.png`.
@@ -28,7 +28,7 @@ an end-to-end run of `make signoff` from a clean checkout.
 |---|---|---|---|
 | Setup, 0.889 ns, 5% OCV | met at SS | +6.0 ps at SS, +195.8 ps at TT, +296.8 ps at FF (extracted) | signoff_1, 200d56f |
 | Hold | met at every corner | -9.2 ps at FF (227 endpoints), -5.0 ps at TT, +1.4 ps at SS | signoff_1, 200d56f |
-| Port registers | within 5% of the period of the mean arrival | 29.4 ps at SS (limit 44.45), 456 registers | signoff_1, 200d56f |
+| Port registers | within 30 ps of the mean arrival at every corner (the command's bar: 44.45 ps) | 29.4 ps at SS, 27.3 at TT, 25.9 at FF, 456 registers | signoff_1, 200d56f |
 | Clock-pin slew | 60 ps at TT | 56.2 ps | signoff_1, 200d56f |
 | Slew, capacitance | Liberty's | 38 pins over 0.32 ns at SS (worst 0.342 ns); TT and FF clean | signoff_1, 200d56f |
 | Static IR drop | 2% per rail | VDD 2.28%, VSS 1.37% | signoff_1, 200d56f |
