@@ -25,13 +25,13 @@ the critical nets on the layers of least resistance.
 3. Results
 ==========
 
-=====================================================  =========  =========  =========
-Options                                                Setup WNS  Setup TNS  Hold WNS
-=====================================================  =========  =========  =========
-none (groute_3)                                        -304.3     -155,776.7 -129.4
-``-resistance_aware``                                  -33.0      -1,113.7   -20.3
-``-critical_nets_percentage 20 -resistance_aware``     -22.2      -673.0     -22.8
-=====================================================  =========  =========  =========
+=====================================================  =========  ===========  =========
+Options                                                Setup WNS  Setup TNS    Hold WNS
+=====================================================  =========  ===========  =========
+none (groute_3)                                        -304.3     -155,776.7   -129.4
+``-resistance_aware``                                  -33.0      -1,113.7     -20.3
+``-critical_nets_percentage 20 -resistance_aware``     -22.2      -673.0       -22.8
+=====================================================  =========  ===========  =========
 
 Times are in ps, setup at SS and hold at FF. Each route took 4 to 5 minutes
 and gave no congestion error. The worst setup path left is a normal logic
