@@ -1,6 +1,6 @@
-==============================================================
+================================================================
 check_floorplan_fails  -  The floorplan check on a broken design
-==============================================================
+================================================================
 
 1. Run
 ======

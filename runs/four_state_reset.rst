@@ -2,9 +2,9 @@
 .. four_state_reset.rst  -  Four-state reset simulation runs
 .. =============================================================================
 
-===============================
+================================
 Four-state reset simulation runs
-===============================
+================================
 
 1. Check
 ========
