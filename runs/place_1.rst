@@ -20,15 +20,15 @@ excess is logic and inverters that the delay-mapping ABC script adds.
 
 .. table:: Cell counts after synthesis
 
-   ======================  =========  ===========================
-   Item                    Count      Note
-   ======================  =========  ===========================
-   Cells                   117,244    7,164 buffers included
-   Flops                   18,717     all swapped to SDFH
+   ======================  ===============  ===========================
+   Item                    Count            Note
+   ======================  ===============  ===========================
+   Cells                   117,244          7,164 buffers included
+   Flops                   18,717           all swapped to SDFH
    Clock gates             77
    Vt (L, SL, R)           22%, 36%, 42%
-   Cell area (SDFH size)   16,128     um2, taps excluded
-   ======================  =========  ===========================
+   Cell area (SDFH size)   16,128 um2       taps excluded
+   ======================  ===============  ===========================
 
 The stock ABC speed script without ``-noabc`` gave 95,758 cells and 9% less
 area on the same RTL (synth_2). It was not placed.
