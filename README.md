@@ -67,7 +67,8 @@ global routes, an ECO stage that repairs slew and routes changed cells'
 neighbours again, clock-buffer nets named apart from their buffers, port
 registers moved onto a leaf at most eight at a time (run cts_3), and M6 to
 M9 via stacks of four columns with the M9 pairs starting with VDD (commit
-61f9cd8). Also open: a run of `make signoff` from a clean checkout end to
+61f9cd8). With them the global route of run groute_7 has setup +0.3 ps and
+hold +7.0 ps, at 99,824 cells, 176 under the ceiling. Also open: a run of `make signoff` from a clean checkout end to
 end, and the Vt recovery with its TT leakage figures. Every miss
 is listed with its figure in `signoff/pending`. Three mutants survive the
 bench; a proof shows that one of them changes no port, and the other two
