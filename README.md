@@ -82,9 +82,8 @@ command on the function checks (lock, design, bench, coverage, mutants), the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
-with an empty HOME in 27 minutes at commit 091b1f3 (run ci_4); later commits
-change the power grid, clock tree, global route and ECO stages past the
-placement that CI builds, and documents.
+with an empty HOME in 28 minutes at commit 956478b (run ci_5); later commits
+change only run records and documents.
 
 `make signoff` rebuilds every result from a clean checkout (synthesis,
 placement, clock tree, routing, the timing ECO, fill, GDS, LEF, SPEF and
