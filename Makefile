@@ -34,7 +34,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD  := env BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
              openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan place cts groute droute eco final views reports signoff signoff-checks ci ci-signoff ci-flow check-floorplan check-floorplan-fails check-constraints-fails early clean-flow FORCE
+.PHONY: all flow synth floorplan place cts groute droute eco vt final views reports signoff signoff-checks ci ci-signoff ci-flow check-floorplan check-floorplan-fails check-constraints-fails early clean-flow FORCE
 
 all: flow
 
@@ -101,7 +101,17 @@ $(BUILD)/11_droute.spef: $(BUILD)/11_droute.odb flow/extract.tcl
 $(eval $(call own_stage,12_eco,11_droute,flow/eco.tcl,constraints/func.sdc flow/extract.tcl))
 $(BUILD)/12_eco.odb: | $(BUILD)/11_droute.spef
 
-$(eval $(call own_stage,final,12_eco,flow/finish.tcl,))
+# The Vt recovery swaps cells by slack on the ECO's extracted wires; leakage
+# at TT is read before and after it, each in a session of its own
+$(eval $(call own_stage,13_vt,12_eco,flow/vt_recovery.tcl,constraints/func.sdc))
+
+$(REPORTS)/vt_leakage.txt: $(BUILD)/13_vt.odb flow/leakage.tcl
+	STAGE=12_eco $(OPENROAD) flow/leakage.tcl 2>&1 | tee $(LOGS)/leakage_12_eco.log
+	STAGE=13_vt $(OPENROAD) flow/leakage.tcl 2>&1 | tee $(LOGS)/leakage_13_vt.log
+	{ echo "Vt recovery: leakage at TT and Vt counts before (12_eco) and after (13_vt), flow/leakage.tcl"; \
+	  grep -h '^FIGURE' $(LOGS)/leakage_12_eco.log $(LOGS)/leakage_13_vt.log; } > $@
+
+$(eval $(call own_stage,final,13_vt,flow/finish.tcl,))
 
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/8_legal.odb
@@ -109,7 +119,8 @@ cts: $(BUILD)/9_cts.odb
 groute: $(BUILD)/10_groute.odb
 droute: $(BUILD)/11_droute.odb
 eco: $(BUILD)/12_eco.odb
-final: $(BUILD)/final.odb
+vt: $(BUILD)/13_vt.odb $(REPORTS)/vt_leakage.txt
+final: $(BUILD)/final.odb $(REPORTS)/vt_leakage.txt
 
 # =============================================================================
 # Hand-off views
@@ -234,10 +245,12 @@ signoff-checks:
 	$(call signoff_step,floorplan,env CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl); \
 	$(call signoff_step,utilization_placed,env STAGE=4_tap $(OPENROAD) flow/report_final.tcl); \
 	$(call signoff_step,utilization_vt_final,$(OPENROAD) flow/report_final.tcl); \
+	$(call signoff_step,leakage_final,$(OPENROAD) flow/leakage.tcl); \
 	wait; \
 	echo "make signoff: logs in $(SIGNOFF_LOGS)"; \
 	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
-	grep -h '^FIGURE' $(SIGNOFF_LOGS)/utilization_*.log; \
+	grep -h '^FIGURE' $(SIGNOFF_LOGS)/utilization_*.log $(SIGNOFF_LOGS)/leakage_final.log; \
+	cat $(REPORTS)/vt_leakage.txt; \
 	cat $(SIGNOFF_LOGS)/*.result | tee $(SIGNOFF_LOGS)/summary.txt; \
 	! grep -q FAIL $(SIGNOFF_LOGS)/summary.txt
 

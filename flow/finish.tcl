@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 12_eco
+open_stage 13_vt
 
 # Fillers of each Vt, since a gap takes the implant of its neighbours; no
 # decap cells, which could break spacing to the routed wires
