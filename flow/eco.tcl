@@ -66,7 +66,19 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+# A buffer that repair_design put on a long wire over a macro found no
+# site within the default reach of 500 sites and 100 rows with its
+# neighbours locked (DPL-0036 in the first clean release run), so the reach
+# is 1,500 sites and 300 rows; should that fail too, every cell is freed
+# and legalized again, and the moved ones are routed again below
+if {[catch {detailed_placement -max_displacement {1500 300}} message]} {
+    puts "ECO: legalization with the unchanged cells locked failed ($message); legalizing with every cell free"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
