@@ -66,11 +66,12 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# A buffer that repair_design put on a long wire over a macro found no
-# site within the default reach of 500 sites and 100 rows with its
-# neighbours locked (DPL-0036 in the first clean release run), so the reach
-# is 1,500 sites and 300 rows; should that fail too, every cell is freed
-# and legalized again, and the moved ones are routed again below
+# A buffer that repair_design put on a long wire found no site within the
+# default reach of 500 sites and 100 rows with its neighbours locked
+# (DPL-0036 in the first clean release run). The reach is given in um, and
+# 1,500 by 300 um spans the whole core; the diamond search still takes the
+# nearest free site. Should that fail too, every cell is freed and
+# legalized again, and the moved ones are routed again below.
 if {[catch {detailed_placement -max_displacement {1500 300}} message]} {
     puts "ECO: legalization with the unchanged cells locked failed ($message); legalizing with every cell free"
     foreach inst $locked {
