@@ -153,8 +153,44 @@ proc undo_on_failing_paths {} {
                 }
             }
         }
+        # A swapped cell off the failing paths can still slow them through
+        # its input pin's load (the last round of the first release run), so
+        # the swaps that load the paths' nets go back next, and failing that
+        # the whole round, whose floors held before it
         if {!$found} {
-            error [format "VT: setup %.1f ps or hold %.1f ps below its floor with no swap of this round on the failing paths" $setup $hold]
+            foreach {kind floor} [list max $setup_floor min $hold_floor] {
+                set paths [find_timing_paths -path_delay $kind -group_path_count 500 -endpoint_path_count 1 \
+                    -slack_max [sta::time_sta_ui [expr {$floor * 1e-12}]] -sort_by_slack]
+                foreach path_end $paths {
+                    foreach pin [[$path_end path] pins] {
+                        foreach net [get_nets -quiet -of_objects $pin] {
+                            foreach load [get_pins -quiet -of_objects $net] {
+                                set name [get_full_name [$load instance]]
+                                if {[dict exists $swapped $name]} {
+                                    lassign [dict get $swapped $name] inst master
+                                    $inst swapMaster $master
+                                    dict unset swapped $name
+                                    incr undone
+                                    set found 1
+                                }
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {!$found} {
+            puts [format "VT: no swap of this round on or beside the failing paths; the round's %d swaps go back" [dict size $swapped]]
+            dict for {name entry} $swapped {
+                lassign $entry inst master
+                $inst swapMaster $master
+                incr undone
+            }
+            set swapped {}
+            if {[setup_wns] < $setup_floor || [hold_wns] < $hold_floor} {
+                error [format "VT: setup %.1f ps or hold %.1f ps below its floor with the round undone" [setup_wns] [hold_wns]]
+            }
+            return $undone
         }
     }
     error "VT: floors still broken after 50 rounds of undoing swaps"
