@@ -24,3 +24,4 @@ ci_4,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean
 groute_7,global route,8,99824,,77,15465,225.56 x 161.46,62.27,0.3,0.0,7.0,0,not run,grid of 61f9cd8 (four-column stacks; VDD first) with cts_3 and hold repaired with 10 ps of margin on global routes (2001 hold buffers; -27.7/-8.2 ps before repair); Vt L 28.7% SL 22.3% R 49.0%
 ci_5,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 956478b with THREADS=8: .ci/run passed in 1678 s; bench 16 items and coverage 314 s; mutants 716 s
 ci_6,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at d28c8bd with THREADS=6 beside a detailed route on 8 threads: .ci/run passed in 1420 s; bench 16 items 314 s and coverage 456 s; mutants 678 s
+signoff_2,release (final database),8,99824,,77,15464,225.56 x 161.46,62.27,2.0,0.0,-0.42,0,0 (82 windows),make signoff from a clean clone at 4f94495 through detailed route; ECO stopped (DPL-0036; then DRT-1231 at 3843749) so 12_eco is the detailed route; Vt recovery with the script of 6ca5662 (SLVT 3.3% RVT 72.5%; TT leakage 1300.8 -> 1138.4 uW); SIGNOFF FAIL: hold -0.42 ps FF on 1 endpoint; slew 26 pins SS; clock-pin slew 61.6 ps TT; IR and DRC passed
