@@ -244,6 +244,93 @@ foreach threshold {120 60 30 15} {
     swap_round SL L $threshold
 }
 
+# =============================================================================
+# Repairs by flavour alone
+# =============================================================================
+
+# The ECO stage repairs slew and hold on the extracted wires, but its
+# detailed route stopped on DRT-1231 in run signoff_2, whose final database
+# then missed the slew limit on 26 pins at SS and hold by 0.42 ps at FF. A
+# change of flavour needs no routing, so those misses are taken here too:
+# the driver of an input pin slower than 290 ps goes to SLVT, and cells on a
+# path short of 1 ps of hold go to RVT where their setup slack is 30 ps.
+
+set slew_swaps 0
+set swapped {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew eq "INF" || 1e12 * [sta::time_ui_sta $slew] <= 290.0} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} {
+                continue
+            }
+            set driver [$other getInst]
+            set name [string map {\\ ""} [$driver getName]]
+            if {![is_candidate $driver] || [dict exists $swapped $name]
+                || ![regexp {_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] -> vt]} {
+                continue
+            }
+            set master [twin $driver $vt SL]
+            if {$master ne "NULL"} {
+                dict set swapped $name [list $driver [$driver getMaster]]
+                $driver swapMaster $master
+                incr slew_swaps
+            }
+        }
+    }
+}
+set undone [undo_on_failing_paths]
+puts [format "VT: %d drivers of slow edges to SLVT, %d undone, setup WNS %.1f ps, hold WNS %.1f ps, slew violations %d" \
+    $slew_swaps $undone [setup_wns] [hold_wns] [sta::max_slew_violation_count]]
+
+set hold_swaps 0
+for {set round 0} {$round < 20 && [hold_wns] < 1.0} {incr round} {
+    set swapped {}
+    set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [sta::time_sta_ui 1e-12] -sort_by_slack]
+    foreach path_end $paths {
+        foreach pin [[$path_end path] pins] {
+            set sta_inst [$pin instance]
+            set name [get_full_name $sta_inst]
+            if {$name eq "" || [dict exists $swapped $name]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $sta_inst]
+            if {$inst eq "NULL" || $inst eq "" || ![is_candidate $inst]
+                || ![regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> vt]
+                || [output_slack $inst] < 30.0} {
+                continue
+            }
+            set master [twin $inst $vt R]
+            if {$master ne "NULL"} {
+                dict set swapped $name [list $inst [$inst getMaster]]
+                $inst swapMaster $master
+                incr hold_swaps
+            }
+        }
+    }
+    if {[dict size $swapped] == 0} {
+        break
+    }
+    set undone [undo_on_failing_paths]
+    puts [format "VT: hold round %d: %d cells to RVT, %d undone, setup WNS %.1f ps, hold WNS %.1f ps" \
+        $round [dict size $swapped] $undone [setup_wns] [hold_wns]]
+}
+
 # Electrical limits must not get worse: cells on violating nets go back
 set slew_after [sta::max_slew_violation_count]
 set cap_after  [sta::max_capacitance_violation_count]
@@ -259,7 +346,9 @@ foreach {label value} [list \
     "setup TNS, ps"       [format "%.1f -> %.1f" $setup_tns_before [setup_tns]] \
     "hold WNS at FF, ps"  [format "%.1f -> %.1f" $hold_before [hold_wns]] \
     "slew violations"     "$slew_before -> $slew_after" \
-    "capacitance violations" "$cap_before -> $cap_after"] {
+    "capacitance violations" "$cap_before -> $cap_after" \
+    "drivers to SLVT for slew" $slew_swaps \
+    "cells to RVT for hold"  $hold_swaps] {
     puts $out [format "%-24s %s" $label $value]
 }
 foreach vt {L SL R} {

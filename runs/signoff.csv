@@ -8,7 +8,7 @@ torne_sas,exceptions,20
 torne_sas,hold_slack_ns,-0.00042
 torne_sas,max_delays_ns,0.889
 torne_sas,period_ns,0.889
-torne_sas,power_mw,80.7239
+torne_sas,power_mw,80.7264
 torne_sas,setup_slack_ns,0.002039
 torne_sas,synth_cells,92457
 torne_sas,timed_endpoints,75986

@@ -2,9 +2,9 @@
 .. vt_recovery.rst  -  Vt recovery record of run signoff_2
 .. =============================================================================
 
-=======================================
-Vt recovery record, run signoff_2
-=======================================
+==================================================
+Vt recovery record, runs signoff_2 and signoff_3
+==================================================
 
 1. What ran
 ===========
@@ -16,6 +16,11 @@ recovery timed the detailed route's extracted wires (``11_droute.spef``) at
 SS and FF, with eight threads, in 285 s. The stage ran
 ``flow/vt_recovery.tcl`` of commit 6ca5662; the first attempt, with the
 script of d28c8bd, stopped in its last round (section 3).
+
+The stage then ran again in the same checkout with the script of the
+commit that adds this paragraph, which ends with repairs by flavour alone
+(section 2), on six threads in 379 s, and fill, views and sign-off followed
+as run signoff_3 (record "signoff_3 - Sign-off after repairs by flavour").
 
 The specification's Threshold voltages section asks for the Vt mix of SLVT
 at most 28% and RVT at least 32% of cells, with setup at SS and hold at FF
@@ -37,6 +42,14 @@ setup at SS is at least min(slack before, 2 ps) and hold at FF at least the
 hold slack before. Where no swapped cell lies on those paths, swaps that
 load the paths' nets go back, and failing that the whole round.
 
+Repairs by flavour alone (signoff_3 only): the driver of every input pin
+whose slew exceeds 290 ps goes from LVT or RVT to SLVT, and cells on paths
+with less than 1 ps of hold at FF go to RVT where their setup slack is at
+least 30 ps; the same ways back guard both. In signoff_3, 30 drivers went
+to SLVT and no cell to RVT: every data cell on the one failing hold path,
+from query_data[11], was already RVT (four hold buffers and the input
+buffer, BUFx2 RVT).
+
 3. Figures
 ==========
 
@@ -44,20 +57,20 @@ Leakage at TT and the Vt counts were read by ``flow/leakage.tcl`` in
 sessions of their own, on the TT libraries only; timing and the violation
 counts by the stage itself on the extracted wires.
 
-==============================  ===============  ===============
-Figure                          Before           After
-==============================  ===============  ===============
-Leakage at TT                   1,300.76 uW      1,138.37 uW
-Cells (no fill, no taps)        99,824           99,824
-LVT cells                       28,699 (28.7%)   24,170 (24.2%)
-SLVT cells                      22,216 (22.3%)   3,292 (3.3%)
-RVT cells                       48,909 (49.0%)   72,362 (72.5%)
-Setup WNS at SS                 +10.3 ps         +2.0 ps
-Setup TNS at SS                 0.0 ps           0.0 ps
-Hold WNS at FF                  -4.8 ps          -2.9 ps
-Slew violations at SS           104              30
-Capacitance violations          0                0
-==============================  ===============  ===============
+==============================  =================  =================  =================
+Figure                          Before             After, signoff_2   After, signoff_3
+==============================  =================  =================  =================
+Leakage at TT                   1,300.76 uW        1,138.37 uW        1,138.63 uW
+Cells (no fill, no taps)        99,824             99,824             99,824
+LVT cells                       28,699 (28.7%)     24,170 (24.2%)     24,170 (24.2%)
+SLVT cells                      22,216 (22.3%)     3,292 (3.3%)       3,322 (3.3%)
+RVT cells                       48,909 (49.0%)     72,362 (72.5%)     72,332 (72.5%)
+Setup WNS at SS                 +10.3 ps           +2.0 ps            +2.0 ps
+Setup TNS at SS                 0.0 ps             0.0 ps             0.0 ps
+Hold WNS at FF                  -4.8 ps            -2.9 ps            -2.9 ps
+Slew violations at SS           104                30                 21
+Capacitance violations          0                  0                  0
+==============================  =================  =================  =================
 
 Over all rounds 32,509 swaps were made and 7,332 undone, 25,177 standing.
 Of the undone, 1,454 are the whole last round (SLVT to LVT at 15 ps): 739
