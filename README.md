@@ -96,9 +96,9 @@ command on the function checks (lock, design, bench, coverage, mutants), the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
-with an empty HOME in 24 minutes at commit d28c8bd (run ci_6) and in 23
-minutes at d60f3ca (run ci_7); later commits change run records, documents
-and the Vt recovery stage, which CI does not run.
+with an empty HOME in 24 minutes at commit d28c8bd (run ci_6), in 23
+minutes at d60f3ca (run ci_7) and in 22 minutes at b999d93 (run ci_8);
+later commits change only run records and documents.
 
 `make signoff` rebuilds every result from a clean checkout (synthesis,
 placement, clock tree, routing, the timing ECO, fill, GDS, LEF, SPEF and
