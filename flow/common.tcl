@@ -16,6 +16,19 @@ set clock_layers  M4-M7
 # Cells kept out of synthesis and repair; flops are swapped to SDFH by script
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
+# Global route of every net, in the route stage and again in the ECO
+proc route_globally {congestion_report} {
+    global signal_layers clock_layers
+    set_global_routing_layer_adjustment M2-M7 0.3
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route \
+        -critical_nets_percentage 20 \
+        -resistance_aware \
+        -congestion_iterations  30 \
+        -congestion_report_file $congestion_report \
+        -verbose
+}
+
 # Slow corner Liberty of every Vt and the macros
 proc read_slow_libraries {} {
     global library_dir platform_dir
@@ -327,10 +340,14 @@ proc balance_port_registers {limit_ps} {
             }
         }
 
-        # A late register moves to the earliest free leaf net within 80 um
+        # A late register moves to the earliest free leaf net within 30 um
         # that is at least 10 ps earlier and has taken fewer than eight moved
         # registers: with no cap, one leaf took 49 and its clock pins
-        # reached 62 ps of slew at TT on global routes (cts_2)
+        # reached 62 ps of slew at TT on global routes (cts_2). The reach
+        # was 80 um until run signoff_3, where u_lut_builder/in_data[11]
+        # moved 79.7 um to the leaf clkbuf_leaf_53_core_clk_regs: its clock
+        # pin had 61.6 ps of slew at TT, arrived 26 ps after the mean at SS,
+        # and its input path missed hold at FF by 0.42 ps
         dict for {net_name iterms} $late {
             foreach iterm $iterms {
                 set inst [$iterm getInst]
@@ -347,7 +364,7 @@ proc balance_port_registers {limit_ps} {
                         continue
                     }
                     lassign [dict get $leaf_drivers $candidate] dx dy
-                    if {abs($dx - $x) + abs($dy - $y) < 80000 && $time < $best_time} {
+                    if {abs($dx - $x) + abs($dy - $y) < 30000 && $time < $best_time} {
                         set best $candidate
                         set best_time $time
                     }

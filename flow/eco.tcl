@@ -2,9 +2,9 @@
 # eco.tcl  -  Timing ECO on the routed database
 # =============================================================================
 #
-# Times the routed design on its extracted wires at SS and FF, repairs hold
-# and setup there, legalizes only the new and resized cells, and routes the
-# nets whose pins changed. With nothing to repair it copies the database.
+# Times the routed design on its extracted wires at SS and FF, repairs slew,
+# setup and hold there, legalizes only the new and resized cells, and routes
+# the design again. With nothing to repair it keeps the routed database.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
 # (DPL-0036 in the first clean release run). The reach is given in um, and
 # 1,500 by 300 um spans the whole core; the diamond search still takes the
 # nearest free site. Should that fail too, every cell is freed and
-# legalized again, and the moved ones are routed again below.
+# legalized again; the whole design is routed again below.
 if {[catch {detailed_placement -max_displacement {1500 300}} message]} {
     puts "ECO: legalization with the unchanged cells locked failed ($message); legalizing with every cell free"
     foreach inst $locked {
@@ -84,83 +84,47 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# The wires of every net on a new, resized or moved cell are routed again
+# New, resized and moved cells
 set changed 0
-set changed_cells {}
-set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         continue
     }
     incr changed
-    dict set changed_cells $name 1
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
 }
-
-# The router stopped on a pin of an untouched neighbour that a changed cell
-# crowded (DRT-1231, no access point, in the first release run), so the
-# nets of every cell within 1 um of a changed one are routed again too
-set bucket_size 5000
-set buckets {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    dict lappend buckets [expr {$x / $bucket_size}],[expr {$y / $bucket_size}] $inst
-}
-set neighbours {}
-foreach name [dict keys $changed_cells] {
-    set box [[$block findInst $name] getBBox]
-    set x_low  [expr {[$box xMin] - 1000}]
-    set x_high [expr {[$box xMax] + 1000}]
-    set y_low  [expr {[$box yMin] - 1000}]
-    set y_high [expr {[$box yMax] + 1000}]
-    for {set bx [expr {$x_low / $bucket_size - 1}]} {$bx <= $x_high / $bucket_size} {incr bx} {
-        for {set by [expr {$y_low / $bucket_size - 1}]} {$by <= $y_high / $bucket_size} {incr by} {
-            if {![dict exists $buckets $bx,$by]} {
-                continue
-            }
-            foreach other [dict get $buckets $bx,$by] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] >= $x_low && [$other_box xMin] <= $x_high
-                    && [$other_box yMax] >= $y_low && [$other_box yMin] <= $y_high} {
-                    dict set neighbours [$other getName] $other
-                }
-            }
-        }
-    }
-}
-dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: $changed new, resized or moved cells, [dict size $neighbours] cells beside them, [dict size $nets] nets to route again"
 global_route -end_incremental
 
+# Every signal net is routed again, globally and in detail, with the options
+# of the route stage. Routing only the nets of the changed cells and of their
+# neighbours within 1 um stopped twice in the detailed router's second pass
+# on a pin of an untouched register that had been routed before (DRT-1231,
+# no access point, on u_ring_config/hold_data[43] and on
+# u_merge_unit/g_group[2].drain_entry[0][77], both SE pins, in the resumed
+# run signoff_2); the full route of the same placement had never stopped.
+# It costs about 80 minutes at eight threads against 47 for the failed
+# incremental route.
 if {$changed > 0} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "ECO: $changed new, resized or moved cells; the wires of $destroyed nets removed, every net routed again"
+    route_globally $reports/eco_congestion.rpt
     set_routing_layers -signal $signal_layers -clock $clock_layers
     detailed_route \
         -output_drc      $reports/eco_drc.rpt \
         -droute_end_iter 64 \
         -verbose         1
+} else {
+    puts "ECO: nothing to repair, the routed database is kept as it is"
 }
 global_connect
 

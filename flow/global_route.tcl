@@ -19,14 +19,7 @@ set reports $build_dir/reports
 # hold without these options, -22.2 ps and -22.8 ps with them (groute_4).
 # The router puts the fifth of the nets with the least slack on the layers of
 # least resistance.
-set_global_routing_layer_adjustment M2-M7 0.3
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route \
-    -critical_nets_percentage 20 \
-    -resistance_aware \
-    -congestion_iterations  30 \
-    -congestion_report_file $reports/route_congestion.rpt \
-    -verbose
+route_globally $reports/route_congestion.rpt
 
 # =============================================================================
 # Repair on the global routes
