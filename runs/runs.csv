@@ -28,3 +28,4 @@ signoff_2,release (final database),8,99824,,77,15464,225.56 x 161.46,62.27,2.0,0
 ci_7,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at d60f3ca with THREADS=8 beside the resumed release run on 6 threads: .ci/run passed in 1353 s; bench 16 items and coverage 273 s
 signoff_3,release (final database),8,99824,,77,15464,225.56 x 161.46,62.27,2.0,0.0,-0.42,0,0 (82 windows),signoff_2 resumed in its checkout with the Vt recovery of the next commit (30 slew drivers to SLVT; 0 hold swaps); SIGNOFF FAIL: hold -0.42 ps FF on 1 endpoint; slew 18 pins SS (worst 0.332 ns); clock-pin slew 61.6 ps TT; IR and DRC passed
 ci_8,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at b999d93 with THREADS=8: .ci/run passed in 1328 s
+ci_9,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 08d491c with THREADS=4 beside the release run signoff_4 on 8 threads: .ci/run passed in 1402 s
