@@ -98,8 +98,11 @@ $(eval $(call own_stage,11_droute,10_groute,flow/detail_route.tcl,))
 $(BUILD)/11_droute.spef: $(BUILD)/11_droute.odb flow/extract.tcl
 	STAGE=11_droute $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_11_droute.log
 
-$(eval $(call own_stage,12_eco,11_droute,flow/eco.tcl,constraints/func.sdc flow/extract.tcl))
-$(BUILD)/12_eco.odb: | $(BUILD)/11_droute.spef
+# The ECO repairs on them and removes the wires; its route, in a session of
+# its own, routes every net again
+$(eval $(call own_stage,12_eco_repair,11_droute,flow/eco.tcl,constraints/func.sdc flow/extract.tcl))
+$(BUILD)/12_eco_repair.odb: | $(BUILD)/11_droute.spef
+$(eval $(call own_stage,12_eco,12_eco_repair,flow/eco_route.tcl,constraints/func.sdc))
 
 # The Vt recovery swaps cells by slack on the ECO's extracted wires; leakage
 # at TT is read before and after it, each in a session of its own

@@ -3,8 +3,9 @@
 # =============================================================================
 #
 # Times the routed design on its extracted wires at SS and FF, repairs slew,
-# setup and hold there, legalizes only the new and resized cells, and routes
-# the design again. With nothing to repair it keeps the routed database.
+# setup and hold there, legalizes only the new and resized cells and removes
+# every signal wire for flow/eco_route.tcl. With nothing to repair it keeps
+# the routed database.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -71,7 +72,7 @@ foreach inst [$block getInsts] {
 # (DPL-0036 in the first clean release run). The reach is given in um, and
 # 1,500 by 300 um spans the whole core; the diamond search still takes the
 # nearest free site. Should that fail too, every cell is freed and
-# legalized again; the whole design is routed again below.
+# legalized again; the whole design is routed again afterwards.
 if {[catch {detailed_placement -max_displacement {1500 300}} message]} {
     puts "ECO: legalization with the unchanged cells locked failed ($message); legalizing with every cell free"
     foreach inst $locked {
@@ -95,15 +96,13 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 
-# Every signal net is routed again, globally and in detail, with the options
-# of the route stage. Routing only the nets of the changed cells and of their
-# neighbours within 1 um stopped twice in the detailed router's second pass
-# on a pin of an untouched register that had been routed before (DRT-1231,
-# no access point, on u_ring_config/hold_data[43] and on
+# Every signal net is routed again, in a session of its own
+# (flow/eco_route.tcl). Routing only the nets of the changed cells and of
+# their neighbours within 1 um stopped twice in the detailed router's second
+# pass on a pin of an untouched register that had been routed before
+# (DRT-1231, no access point, on u_ring_config/hold_data[43] and on
 # u_merge_unit/g_group[2].drain_entry[0][77], both SE pins, in the resumed
 # run signoff_2); the full route of the same placement had never stopped.
-# It costs about 80 minutes at eight threads against 47 for the failed
-# incremental route.
 if {$changed > 0} {
     set destroyed 0
     foreach net [$block getNets] {
@@ -116,28 +115,9 @@ if {$changed > 0} {
             incr destroyed
         }
     }
-    puts "ECO: $changed new, resized or moved cells; the wires of $destroyed nets removed, every net routed again"
-    route_globally $reports/eco_congestion.rpt
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route \
-        -output_drc      $reports/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose         1
+    puts "ECO: $changed new, resized or moved cells; the wires of $destroyed nets removed"
 } else {
     puts "ECO: nothing to repair, the routed database is kept as it is"
 }
-global_connect
 
-save_stage 12_eco
-
-# =============================================================================
-# Timing after the ECO
-# =============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/12_eco_check.spef
-read_parasitics $build_dir/12_eco_check.spef
-report_slack "after the ECO"
-report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/eco_setup_after.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/eco_hold_after.rpt
+save_stage 12_eco_repair
