@@ -30,3 +30,4 @@ signoff_3,release (final database),8,99824,,77,15464,225.56 x 161.46,62.27,2.0,0
 ci_8,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at b999d93 with THREADS=8: .ci/run passed in 1328 s
 ci_9,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 08d491c with THREADS=4 beside the release run signoff_4 on 8 threads: .ci/run passed in 1402 s
 signoff_4,release (final database),8,99934,,77,15479,225.56 x 161.46,62.31,-86.3,-48400,-0.49,0,0 (82 windows),first end-to-end make signoff: clean clone of 08d491c with an empty build folder in 4 h 17 min on 8 threads; ECO routed every net again in its SPEF session (less wire on M6 and M7; fixed for the next run in 11f1efc); Vt recovery SLVT 6.3% RVT 69.1% (TT leakage 1301.3 -> 1162.3 uW); SIGNOFF FAIL: setup -86.3 ps SS on 2231 endpoints; output setup -7.3 ps; hold -0.49 ps FF on 2 endpoints; slew 16 pins SS; capacitance 1 pin; clock-pin slew 43.9 ps passed
+ci_10,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 11f1efc with THREADS=4 beside the release run signoff_4 (then in its checks): .ci/run passed in 1286 s

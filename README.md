@@ -99,8 +99,9 @@ checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
 with an empty HOME in 24 minutes at commit d28c8bd (run ci_6), in 23
 minutes at d60f3ca (run ci_7), in 22 minutes at b999d93 (run ci_8) and
-in 23 minutes at 08d491c (run ci_9, on four threads beside the release
-run).
+in 23 minutes at 08d491c (run ci_9) and in 21 minutes at 11f1efc (run
+ci_10), both on four threads beside the release run; later commits change
+only run records and documents.
 
 `make signoff` rebuilds every result from a clean checkout (synthesis,
 placement, clock tree, routing, the timing ECO, fill, GDS, LEF, SPEF and
