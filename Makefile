@@ -19,8 +19,9 @@ SDC       := constraints/func.sdc constraints/shift.sdc
 COMMON    := flow/common.tcl
 
 # The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
-# DFFHQx4 has no scan twin.
-DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 has no scan twin. The block closes on LVT and SLVT, and RVT enters
+# only in the Vt recovery.
+DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 MAC_LANES   ?=
 FLOW_CONFIG ?= flow/config.mk
 

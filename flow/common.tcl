@@ -13,8 +13,9 @@ set library_dir  $platform_dir/lib/NLDM
 set signal_layers M2-M7
 set clock_layers  M4-M7
 
-# Cells kept out of synthesis and repair; flops are swapped to SDFH by script
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+# Cells kept out of synthesis and repair; flops are swapped to SDFH by script.
+# Every repair before the Vt recovery uses LVT and SLVT alone.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}
 
 # Global route of every net, in the route stage and again in the ECO
 proc route_globally {congestion_report} {

@@ -25,7 +25,8 @@ endif
 # =============================================================================
 
 # The first Vt gives flops, clock gates and clock buffers. RVT is loaded for
-# the Vt recovery that follows closure.
+# the Vt recovery that follows closure, and is kept out of synthesis and every
+# repair before it (DONT_USE in the Makefile).
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER       = WC
 

@@ -34,11 +34,18 @@ puts [format "Global route: before repair, setup WNS %.1f ps, TNS %.1f ps, hold 
 
 global_route -start_incremental
 repair_design
-# Hold on the extracted routes of the first release run was 7.4 ps worse
-# than on the global routes (-10.0 against -2.6 ps), so hold is repaired
-# with a margin here rather than by routing the design again in the ECO
+# Extracted detailed routes against these estimates, worst slack in ps:
+#
+#   run         setup GR  extracted   hold GR  extracted
+#   signoff_1      0.0      +2.1        -2.6     -10.0
+#   signoff_2     +0.3     +10.3        +7.0      -4.8
+#   signoff_4     -7.7      +0.3        +8.0      -3.5
+#
+# Setup came out 2.1 to 10.0 ps better, so it needs no margin. Hold came out
+# 7.4 to 11.8 ps worse, so it is repaired here with 15 ps of margin and the
+# ECO is left with little to do.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 
