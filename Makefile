@@ -94,20 +94,30 @@ $(eval $(call own_stage,9_cts,8_legal,flow/clock_tree.tcl,constraints/func.sdc))
 $(eval $(call own_stage,10_groute,9_cts,flow/global_route.tcl,constraints/func.sdc))
 $(eval $(call own_stage,11_droute,10_groute,flow/detail_route.tcl,))
 
-# The timing ECO reads the routed wires' parasitics, extracted in a session
-# of their own
-$(BUILD)/11_droute.spef: $(BUILD)/11_droute.odb flow/extract.tcl
-	STAGE=11_droute $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_11_droute.log
+# Each stage from detailed route on is extracted in a session of its own
+$(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
+	STAGE=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$*.log
 
-# The ECO repairs on them and removes the wires; its route, in a session of
-# its own, routes every net again
-$(eval $(call own_stage,12_eco_repair,11_droute,flow/eco.tcl,constraints/func.sdc flow/extract.tcl))
-$(BUILD)/12_eco_repair.odb: | $(BUILD)/11_droute.spef
-$(eval $(call own_stage,12_eco,12_eco_repair,flow/eco_route.tcl,constraints/func.sdc))
+# Timing ECO in two rounds, each on the previous round's extracted wires. A
+# round repairs, legalizes the changed cells and routes only their nets; the
+# second keeps the database as it is when the first left nothing to repair.
+define eco_round
+$(BUILD)/$(1).stamp: $(BUILD)/$(2).stamp FORCE
+	$$(call stamp,flow/eco.tcl flow/extract.tcl $(COMMON) constraints/func.sdc $(BUILD)/$(2).stamp,round $(3))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(BUILD)/$(2).spef
+	@mkdir -p $(LOGS) $(REPORTS)
+	/usr/bin/time -f '$(1): %e s elapsed, %M kB' env ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_ROUND=$(3) \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+$(eval $(call eco_round,12_eco_1,11_droute,1))
+$(eval $(call eco_round,12_eco,12_eco_1,2))
 
 # The Vt recovery swaps cells by slack on the ECO's extracted wires; leakage
 # at TT is read before and after it, each in a session of its own
 $(eval $(call own_stage,13_vt,12_eco,flow/vt_recovery.tcl,constraints/func.sdc))
+$(BUILD)/13_vt.odb: | $(BUILD)/12_eco.spef
 
 $(REPORTS)/vt_leakage.txt: $(BUILD)/13_vt.odb flow/leakage.tcl
 	STAGE=12_eco $(OPENROAD) flow/leakage.tcl 2>&1 | tee $(LOGS)/leakage_12_eco.log
@@ -135,9 +145,6 @@ KLAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
                 $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 CELL_GDS     := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-
-$(BUILD)/final.spef: $(BUILD)/final.odb flow/extract.tcl
-	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract.log
 
 $(BUILD)/final.lef: $(BUILD)/final.odb flow/abstract.tcl
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log

@@ -1,123 +1,167 @@
 # =============================================================================
-# eco.tcl  -  Timing ECO on the routed database
+# eco.tcl  -  Timing ECO round on the routed database
 # =============================================================================
 #
-# Times the routed design on its extracted wires at SS and FF, repairs slew,
-# setup and hold there, legalizes only the new and resized cells and removes
-# every signal wire for flow/eco_route.tcl. With nothing to repair it keeps
-# the routed database.
+# One round: times the routed database on its extracted wires at SS and FF,
+# repairs slew, capacitance, setup and hold there, legalizes only the new and
+# resized cells, and routes again only the nets whose pins changed. Every
+# other wire stays as it is. ECO_INPUT names the routed stage (its SPEF lies
+# beside it) and ECO_OUTPUT the stage written. With nothing to repair the
+# routed database is written unchanged.
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage_corners 11_droute
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set round  $::env(ECO_ROUND)
+
+open_stage_corners $input
 set ::clock_tree_built 1
 read_functional_constraints
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$input.spef
+}
 
 set block   [ord::get_db_block]
 set reports $build_dir/reports
 
-proc report_slack {label} {
-    puts [format "ECO: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label \
+proc report_round {label} {
+    global round
+    puts [format "ECO round %d: %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, slew violations %d, capacitance violations %d" \
+        $round $label \
         [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
-        [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+        [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# =============================================================================
-# Parasitics of the routed wires
-# =============================================================================
+report_round "extracted wires of $input"
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/eco_${round}_setup_before.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/eco_${round}_hold_before.rpt
 
-# Extraction drops the router's patches, so the routed wires are extracted
-# in a session of their own (flow/extract.tcl) before this one, and after
-# the ECO only once the database is saved
-proc read_parasitics {file} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $file
-    }
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    puts "ECO round $round: nothing to repair, the routed database is kept as it is"
+    save_stage $output
+    exit
 }
-
-read_parasitics $build_dir/11_droute.spef
-report_slack "routed"
-report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $reports/eco_setup_before.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/eco_hold_before.rpt
 
 # =============================================================================
 # Repair
 # =============================================================================
 
-# Every cell as it stands, to find the new, resized and moved ones afterwards
-set before {}
+# Each cell and the pins of each net as they stand, to find what changed
+set cells_before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Slew on the extracted wires: 38 pins of the code memory's read select
-# were up to 22 ps over the 320 ps limit at SS in run signoff_1
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set nets_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
+
+# Slew is repaired with 10% of margin, for the new buffers' estimated wires
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 
-# Unchanged cells are locked while the new and resized ones are legalized
+# =============================================================================
+# Legalization of the new and resized cells
+# =============================================================================
+
+# Unchanged cells are locked. New and resized cells keep one site free on
+# each side, so that no routed pin of an unchanged cell gets a new neighbour
+# against it.
 set locked {}
+set free {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } elseif {![[$inst getMaster] isBlock]} {
+        lappend free [sta::find_instance [$inst getName]]
     }
 }
-# A buffer that repair_design put on a long wire found no site within the
-# default reach of 500 sites and 100 rows with its neighbours locked
-# (DPL-0036 in the first clean release run). The reach is given in um, and
-# 1,500 by 300 um spans the whole core; the diamond search still takes the
-# nearest free site. Should that fail too, every cell is freed and
-# legalized again; the whole design is routed again afterwards.
+set_placement_padding -instances $free -left 1 -right 1
 if {[catch {detailed_placement -max_displacement {1500 300}} message]} {
-    puts "ECO: legalization with the unchanged cells locked failed ($message); legalizing with every cell free"
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set locked {}
-    detailed_placement
+    puts "ECO round $round: legalization with padding failed ($message), legalizing again without it"
+    set_placement_padding -instances $free -left 0 -right 0
+    detailed_placement -max_displacement {1500 300}
 }
+set_placement_padding -instances $free -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# =============================================================================
+# Nets routed again
+# =============================================================================
+
 # New, resized and moved cells
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {![dict exists $cells_before $name]
+        || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        lappend changed $inst
+    }
+}
+
+# Nets whose pins changed, and every net of a changed cell
+set dirty {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
     }
-    incr changed
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        dict set dirty $name $net
+    }
 }
-global_route -end_incremental
-
-# Every signal net is routed again, in a session of its own
-# (flow/eco_route.tcl). Routing only the nets of the changed cells and of
-# their neighbours within 1 um stopped twice in the detailed router's second
-# pass on a pin of an untouched register that had been routed before
-# (DRT-1231, no access point, on u_ring_config/hold_data[43] and on
-# u_merge_unit/g_group[2].drain_entry[0][77], both SE pins, in the resumed
-# run signoff_2); the full route of the same placement had never stopped.
-if {$changed > 0} {
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            dict set dirty [$net getName] $net
         }
     }
-    puts "ECO: $changed new, resized or moved cells; the wires of $destroyed nets removed"
-} else {
-    puts "ECO: nothing to repair, the routed database is kept as it is"
 }
+set destroyed 0
+dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts [format "ECO round %d: %d new, resized or moved cells; %d nets to route, %d of them had wires" \
+    $round [llength $changed] [dict size $dirty] $destroyed]
 
-save_stage 12_eco_repair
+global_route -end_incremental -congestion_report_file $reports/eco_${round}_congestion.rpt
+
+# =============================================================================
+# Detailed route of the changed nets
+# =============================================================================
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+
+save_stage $output

@@ -17,6 +17,12 @@ set tap_area 0.0
 foreach vt {L SL R} {
     set count($vt) 0
 }
+set units {u_lut_builder u_lut_table u_scanner g_sorter u_merge_unit u_fetch_scheduler
+           u_stream_loader u_ring_config u_head_sequencer u_codebook_memory u_code_memory
+           u_core_reset u_ring_reset}
+foreach unit [concat $units other] {
+    set unit_cells($unit) 0
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -35,6 +41,14 @@ foreach inst [$block getInsts] {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    set unit other
+    foreach candidate $units {
+        if {[string first $candidate [$inst getName]] == 0} {
+            set unit $candidate
+            break
+        }
+    }
+    incr unit_cells($unit)
     if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> vt]} {
         incr count($vt)
     }
@@ -56,4 +70,9 @@ puts [format "FIGURE core_area_um2 %.1f" $core_area]
 puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 foreach vt {L SL R} {
     puts [format "FIGURE vt_%s_cells %d (%.1f %%)" $vt $count($vt) [expr {100.0 * $count($vt) / $cells}]]
+}
+
+# Cells by unit; clock tree, repair and hold buffers at the top count as other
+foreach unit [concat $units other] {
+    puts [format "FIGURE unit_cells %s %d" $unit $unit_cells($unit)]
 }

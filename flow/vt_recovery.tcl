@@ -16,7 +16,7 @@ open_stage_corners 12_eco
 set ::clock_tree_built 1
 read_functional_constraints
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/12_eco_check.spef
+    read_spef -corner $corner $build_dir/12_eco.spef
 }
 
 set block   [ord::get_db_block]

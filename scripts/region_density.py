@@ -1,25 +1,21 @@
 # =============================================================================
-# region_density.py  -  Cell density of the plan's floorplan regions
+# region_density.py  -  Cell density of the floorplan regions
 # =============================================================================
 # Usage: python3 scripts/region_density.py BOXES CORE_Y0 CORE_Y1
 # BOXES is the outline file that scripts/layout_image.tcl writes.
 
 import sys
 
-PLAN_WIDTH = 206.0
-REGIONS = [("West", 0.0, 45.0), ("Centre", 45.0, 132.0), ("East", 132.0, 206.0)]
+# Spans on the frozen die, 232.85 um wide: the plan's three regions on its
+# 206 um outline, scaled to the die
+REGIONS = [("West", 0.0, 50.9), ("Centre", 50.9, 149.2), ("East", 149.2, 232.85)]
 
 boxes_path, core_bottom, core_top = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
 rows = [line.split() for line in open(boxes_path)]
 if not rows or rows[0][0] != "die":
     sys.exit("region_density: no die line in " + boxes_path)
-die = [float(value) for value in rows[0][1:]]
-scale = (die[2] - die[0]) / PLAN_WIDTH
 
-# Regions scaled from the plan's outline to the die
-for name, plan_left, plan_right in REGIONS:
-    left = plan_left * scale
-    right = plan_right * scale
+for name, left, right in REGIONS:
     macro_area = 0.0
     cell_area = 0.0
     units = {}
