@@ -107,7 +107,7 @@ $(BUILD)/$(1).stamp: $(BUILD)/$(2).stamp FORCE
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(BUILD)/$(2).spef
 	@mkdir -p $(LOGS) $(REPORTS)
-	/usr/bin/time -f '$(1): %e s elapsed, %M kB' env ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_ROUND=$(3) \
+	/usr/bin/time -f '$(1): %e s elapsed, %M kB' env ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_ROUND=$(3) ECO_LOG=$(LOGS)/$(1).log \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
 

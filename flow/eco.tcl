@@ -160,8 +160,40 @@ global_route -end_incremental -congestion_report_file $reports/eco_${round}_cong
 # Detailed route of the changed nets
 # =============================================================================
 
+# The router can stop on a pin of an untouched cell whose old wire enters a
+# worker while every access point of the pin lies outside it (DRT-1231, in
+# the resumed run signoff_2). The nets of that cell then lose their wires too
+# and the route starts again, at most twice. The pin is read from the
+# stage's log, which make writes.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        break
+    }
+    set pins {}
+    if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
+        set log [open $::env(ECO_LOG)]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+        close $log
+    }
+    if {$attempt >= 3 || [llength $pins] == 0} {
+        error "ECO round $round: detailed route attempt $attempt failed ($message)"
+    }
+    set pin [lindex $pins end]
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+        error "ECO round $round: detailed route stopped on $pin, whose cell is not found"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "ECO round $round: detailed route attempt $attempt stopped on $pin; the wires of $cleared nets of [$inst getName] removed"
+}
 global_connect
 
 save_stage $output
