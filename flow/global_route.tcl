@@ -42,10 +42,12 @@ repair_design
 #   signoff_4     -7.7      +0.3        +8.0      -3.5
 #
 # Setup came out 2.1 to 10.0 ps better, so it needs no margin. Hold came out
-# 7.4 to 11.8 ps worse, so it is repaired here with 15 ps of margin and the
-# ECO is left with little to do.
+# 7.4 to 11.8 ps worse, so it is repaired here with 12 ps of margin and the
+# ECO is left with little to do. A margin of 15 ps took 7,606 hold buffers
+# on the LVT and SLVT netlist (run groute_8), against 1,963 at 10 ps in
+# signoff_4, and ended at the same hold slack after legalization.
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 
