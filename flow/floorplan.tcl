@@ -59,6 +59,13 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 set core_height [expr {round(sqrt($core_area / $aspect) / (2 * $row_height)) * 2 * $row_height}]
 set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "Floorplan: this netlist at %.0f%% would take a core of %.3f x %.3f um" \
+    [expr {100 * $utilization}] $core_width $core_height]
+
+# The outline was computed so from the netlist of the RTL freeze (commit
+# 3b04280) and is frozen there. Later netlists are placed in it as it is.
+set core_width  225.558
+set core_height 161.46
 set core_top    [expr {ceil(($margin + $core_height) / $grid - 1e-6) * $grid}]
 set core_bottom [expr {$core_top - $core_height}]
 set die_height  [expr {$core_top + $margin}]
