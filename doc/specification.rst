@@ -505,9 +505,10 @@ of cells, with flops at their scan size, and 152 um2 of taps, after the
 synthesis buffers are removed. The core at 56% is then (13,275 + 7,062) /
 0.56 = 36,316 um2, which on the row and site grid is 225.56 x 161.46 um
 (36,419 um2, 55.84%), inside a die of 232.85 x 166.32 um (38,727 um2) at a
-ratio of 1.400. This outline is the frozen one. The region table below
-keeps the plan's figures, and the placed picture in the run record shows
-where each unit landed.
+ratio of 1.400. This outline is the frozen one, and the floorplan script
+sets it as it stands. A later netlist is placed in it and never resizes it.
+The LVT and SLVT netlist of run signoff_5, for example, would have taken a
+core one site narrower at 56%.
 
 9.2 Regions
 -----------
@@ -531,17 +532,21 @@ below shows the arrangement.
     +-----------------------------------------------------------------------+
                  south: core_clk (centre), core_rst_n, scan_*
 
-The regions below are first estimates for a 206 x 147 um outline and 10,000
-um2 of cells. Each region's density before timing repair is held near 50%,
-well under the 65% at which earlier ASAP7 blocks lost timing in legalization.
+The plan drew the regions on a 206 x 147 um outline with 10,000 um2 of
+cells. On the frozen core (x from 3.6 to 229.2 um) they are scaled to the
+spans below. The cells and densities were read from the legal placement of
+run signoff_5 (commit 5b177b4, before timing repair at the clock tree and the
+routes) by ``scripts/layout_image.tcl`` and ``scripts/region_density.py``,
+which count each standard cell in the region of its centre. Each region stays
+under the 65% at which earlier ASAP7 blocks lost timing in legalization.
 
-======== ============== ================= ====================================================== =========== ========
-Region   Span (x, um)   Area left (um2)   Contents                                               Cells (um2) Density
-======== ============== ================= ====================================================== =========== ========
-West     0 to 45        4,800             Codebook macros, query buffer, builder                 2,200       46%
-Centre   45 to 132      6,400             Code macros, loader, tables, scanner, sorter 0         3,300       52%
-East     132 to 206     10,500            Sorters 1 to 3, merge unit, list buffers, fetch, ring  4,500       43%
-======== ============== ================= ====================================================== =========== ========
+======== ============== ================= ================================================ =========== ========
+Region   Span (x, um)   Area left (um2)   Largest units by cell area                       Cells (um2) Density
+======== ============== ================= ================================================ =========== ========
+West     3.6 to 50.9    6,190             Builder, sorters, LUT tables                     2,989       48%
+Centre   50.9 to 149.2  11,168            Sorters, scanner, LUT tables, ring configuration 5,245       47%
+East     149.2 to 229.2 11,999            Sorters, fetch scheduler, merge unit             6,257       52%
+======== ============== ================= ================================================ =========== ========
 
 The active table sits beside the gather logic, and each sorter occupies a
 compact region fed by its lane's narrow score bus. Exact positions, halos and
@@ -582,7 +587,9 @@ of mass. ``ring_clk`` has its own small tree from the north edge.
 ----------------------
 
 Closure uses LVT and SLVT cells, with LVT for flops and clock buffers. The RVT
-libraries are loaded from the first run, so every stage can time a swap. The
+libraries are loaded from the first run, so every stage can time a swap, but
+RVT cells stay on the dont-use list of synthesis and of every repair until
+the Vt recovery. The
 Vt recovery is a scripted ECO on the routed database that swaps cells to RVT
 by slack and keeps their footprints, until SLVT is at most 28% and RVT at
 least 32% of cells. It keeps setup at SS and hold at FF, and reports the TT
@@ -610,7 +617,9 @@ Ring (``ring_in_*``, ``ring_out_*``)  10 ns        5 ns        5 ns
 The inside time covers the port flop's setup or clock-to-output, the 27 ps of
 setup uncertainty, up to 30 ps of skew from the mean and the wire to the pin.
 Every data port therefore enters or leaves through a flop placed near its pin,
-and a ready output adds only its AND gate.
+and a ready output adds only its AND gate. That gate also takes the core
+reset, so the flow feeds it from its own buffer at the root of the reset's
+buffer tree rather than from a leaf.
 
 10.2 Logic per cycle
 --------------------
@@ -665,7 +674,7 @@ The main margins are collected below.
 ======================== ============================== ========================== =========
 Quantity                 Bound                          Design                     Section
 ======================== ============================== ========================== =========
-Utilization              56% at 1.4 to 1                206 x 147 um               9.1
+Utilization              56% at 1.4 to 1                225.56 x 161.46 um core    9.1
 Score latency            5 edges                        3 edges                    3.3
 Cycles per head          512                            512 at full context        10.3
 Build under a scan       512 cycles                     135 or 263 cycles          3.1
@@ -674,9 +683,32 @@ Fetch under a scan       512 cycles                     64 cycles with credits  
 Core reset length        Cleared before release         4 ``core_clk`` cycles      7.3
 Ring reset length        Cleared before release         4 ``ring_clk`` cycles      7.3
 Commit latency           10 ``ring_clk`` cycles         9.4 cycles at worst        6.1
-Region density           65% before repair              43% to 52%                 9.2
+Region density           65% before repair              47% to 52%                 9.2
 Static IR drop           2% per rail                    To be measured             9.4
 ======================== ============================== ========================== =========
+
+10.5 Repair margins
+-------------------
+
+Each repair in the flow works to a margin over the limit, set from what the
+next stage was seen to lose. The margins are listed below, setup at SS and
+hold at FF.
+
+==================== ============ =========== ======================================================
+Stage                Setup        Hold        Reason
+==================== ============ =========== ======================================================
+Legal placement      10 ps        none        Ideal clocks; the tree and the routes still to come
+Clock tree           5 ps         0 ps        Placement estimates
+Global route         0 ps         12 ps       Extracted routes came out 2.1 to 10.0 ps better in setup
+                                              and 7.4 to 11.8 ps worse in hold (signoff_1, 2 and 4)
+ECO round            2 ps         2 ps        Extracted wires; slew repaired with 10% of margin
+==================== ============ =========== ======================================================
+
+The timing ECO runs in two rounds on the routed database, each on the
+previous round's extracted wires. A round repairs slew, setup and hold,
+legalizes only the new and resized cells, and routes again only the nets
+whose pins changed. Every other wire is kept, so the sign-off sees the
+wires that the repair was made on.
 
 11 Verification
 ===============

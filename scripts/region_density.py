@@ -1,7 +1,7 @@
 # =============================================================================
 # region_density.py  -  Cell density of the floorplan regions
 # =============================================================================
-# Usage: python3 scripts/region_density.py BOXES CORE_Y0 CORE_Y1
+# Usage: python3 scripts/region_density.py BOXES CORE_X0 CORE_Y0 CORE_X1 CORE_Y1
 # BOXES is the outline file that scripts/layout_image.tcl writes.
 
 import sys
@@ -10,12 +10,17 @@ import sys
 # 206 um outline, scaled to the die
 REGIONS = [("West", 0.0, 50.9), ("Centre", 50.9, 149.2), ("East", 149.2, 232.85)]
 
-boxes_path, core_bottom, core_top = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
+if len(sys.argv) != 6:
+    sys.exit("usage: region_density.py BOXES CORE_X0 CORE_Y0 CORE_X1 CORE_Y1")
+boxes_path = sys.argv[1]
+core_left, core_bottom, core_right, core_top = (float(value) for value in sys.argv[2:6])
 rows = [line.split() for line in open(boxes_path)]
 if not rows or rows[0][0] != "die":
     sys.exit("region_density: no die line in " + boxes_path)
 
 for name, left, right in REGIONS:
+    left = max(left, core_left)
+    right = min(right, core_right)
     macro_area = 0.0
     cell_area = 0.0
     units = {}
