@@ -31,3 +31,6 @@ ci_8,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean
 ci_9,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 08d491c with THREADS=4 beside the release run signoff_4 on 8 threads: .ci/run passed in 1402 s
 signoff_4,release (final database),8,99934,,77,15479,225.56 x 161.46,62.31,-86.3,-48400,-0.49,0,0 (82 windows),first end-to-end make signoff: clean clone of 08d491c with an empty build folder in 4 h 17 min on 8 threads; ECO routed every net again in its SPEF session (less wire on M6 and M7; fixed for the next run in 11f1efc); Vt recovery SLVT 6.3% RVT 69.1% (TT leakage 1301.3 -> 1162.3 uW); SIGNOFF FAIL: setup -86.3 ps SS on 2231 endpoints; output setup -7.3 ps; hold -0.49 ps FF on 2 endpoints; slew 16 pins SS; capacitance 1 pin; clock-pin slew 43.9 ps passed
 ci_10,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 11f1efc with THREADS=4 beside the release run signoff_4 (then in its checks): .ci/run passed in 1286 s
+groute_8,global route,8,104967,,77,15802,225.50 x 161.46,63.21,0.1,0.0,7.3,0,not run,382bfc8: LVT and SLVT only before the Vt recovery (synthesis 92077 cells L 75.3% SL 24.7% R 0); hold margin 15 ps at global route took 7606 hold buffers and 46.5 min; margin set to 12 ps after it; core one site narrower (recomputed outline; frozen in 5b177b4)
+place_4,legal placement,8,,,77,,225.50 x 161.46,,,,,not run,not run,4d6c3d1's legalization on groute_8's stitched database: the gates of query_ready stream_ready and fetch_valid fed from the reset tree's root; output slack +131.0 and +59.8 ps on placement estimates with ideal clocks; its clock tree and global route were stopped unfinished
+eco_1,ECO round on a routed database,8,,,77,,225.56 x 161.46,,3.4,0.0,0.3,,0,incremental ECO round of 4d6c3d1 on signoff_4's routed database: 166 changed cells and 280 nets routed again in 46 min (37.5 GB); no DRT-1231; figures from its own extraction; second round stopped for the release run
