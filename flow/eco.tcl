@@ -79,6 +79,43 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 
+# Far loads of long nets
+# The timer finds slow edges at the far loads of long nets that
+# repair_design leaves alone: after two rounds on signoff_4's route, 12 loads
+# of the core reset's net17517 (one BUFx24 driving 47 loads over 56 um)
+# stood at up to 361 ps (eco_1). The loads over 300 ps of each net get a
+# buffer of their own at their centre.
+set_max_transition 300 [current_design]
+report_check_types -max_slew -violators > $reports/eco_${round}_far_loads.rpt
+set far_loads {}
+set file [open $reports/eco_${round}_far_loads.rpt]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+close $file
+set split 0
+dict for {net_name pins} $far_loads {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+    incr split
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name eco${round}_far_load_$split -net_name eco${round}_far_load_${split}_net
+    puts "ECO round $round: [llength $pins] far loads of $net_name behind eco${round}_far_load_$split"
+}
+
 # =============================================================================
 # Legalization of the new and resized cells
 # =============================================================================

@@ -65,8 +65,7 @@ The router did not stop. Its first pass over the whole block found 2,447
 violations around the new cells and cleared them in five passes; the
 detailed route took 42.5 minutes of the round's 46. The second round
 started from the first round's extraction, repaired 2 slew violations and
-10 hold endpoints, and was stopped in its detailed route when the release
-run signoff_5 needed the memory.
+10 hold endpoints (section 4).
 
 ============================== ================ =================== ==================
 Figure (extracted wires)       Routed database  signoff_4 ECO       eco_1, round 1
@@ -80,10 +79,31 @@ Nets routed again              ..               99,347              280
 Time                           ..               90 min              46 min
 ============================== ================ =================== ==================
 
-4. Left open
+4. Second round and the far loads
+=================================
+
+The second round, on the first round's extraction, repaired 2 slew
+violations and 10 hold endpoints, routed 23 nets in 36 minutes to 0
+violations, and left on its own extraction:
+
+.. code-block:: text
+
+   ECO after round 2: setup WNS 3.5 ps, TNS 0.0 ps, hold WNS 1.8 ps, slew violations 12, capacitance violations 0
+   g_sorter[2].u_sorter/_13101_/A        320.00  360.54  -40.54 (VIOLATED)
+
+All 12 pins are loads of one net of the core reset's tree (net17517): a
+BUFx24 drives 47 loads spread over 56 um, 27 fF of wire and up to 38 fF of
+pins. The edge at the buffer is 20 ps, so repair_design, which found only 2
+slew violations in the round, leaves the net alone; the slow edges are at
+its far loads. The same pins missed the limit at FF in signoff_3. The round
+script now gives the loads over 300 ps of each net a buffer of their own at
+their centre (commit after ca0a62b). A third round on the second round's
+database, cut before its detailed route, put 15 loads of net17517 behind one
+BUFx4f, after which the timer counted no slew violation on the routed wires
+and the new nets' estimates. The detailed route of that change was not run.
+
+5. Left open
 ============
 
-The round still takes 46 minutes, most of it in the router's passes over
-the whole block, not the minutes that a small ECO should take. The slew
-violations that the timer counts after the round (12, at SS and FF) were
-not broken down by corner here; the second round repairs them.
+A round still takes 36 to 46 minutes, most of it in the router's passes
+over the whole block, not the minutes that a small ECO should take.
