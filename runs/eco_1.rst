@@ -97,7 +97,7 @@ pins. The edge at the buffer is 20 ps, so repair_design, which found only 2
 slew violations in the round, leaves the net alone; the slow edges are at
 its far loads. The same pins missed the limit at FF in signoff_3. The round
 script now gives the loads over 300 ps of each net a buffer of their own at
-their centre (commit after ca0a62b). A third round on the second round's
+their centre (commit 13173f0). A third round on the second round's
 database, cut before its detailed route, put 15 loads of net17517 behind one
 BUFx4f, after which the timer counted no slew violation on the routed wires
 and the new nets' estimates. The detailed route of that change was not run.

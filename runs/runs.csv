@@ -34,3 +34,4 @@ ci_10,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clea
 groute_8,global route,8,104967,,77,15802,225.50 x 161.46,63.21,0.1,0.0,7.3,0,not run,382bfc8: LVT and SLVT only before the Vt recovery (synthesis 92077 cells L 75.3% SL 24.7% R 0); hold margin 15 ps at global route took 7606 hold buffers and 46.5 min; margin set to 12 ps after it; core one site narrower (recomputed outline; frozen in 5b177b4)
 place_4,legal placement,8,,,77,,225.50 x 161.46,,,,,not run,not run,4d6c3d1's legalization on groute_8's stitched database: the gates of query_ready stream_ready and fetch_valid fed from the reset tree's root; output slack +131.0 and +59.8 ps on placement estimates with ideal clocks; its clock tree and global route were stopped unfinished
 eco_1,ECO round on a routed database,8,,,77,,225.56 x 161.46,,3.4,0.0,0.3,,0,incremental ECO round of 4d6c3d1 on signoff_4's routed database: 166 changed cells and 280 nets routed again in 46 min (37.5 GB); no DRT-1231; figures from its own extraction; second round stopped for the release run
+ci_11,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 13173f0 with THREADS=4 beside the release run signoff_5 (detailed route on 8 threads): .ci/run passed in 1128 s
