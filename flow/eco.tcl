@@ -198,38 +198,67 @@ global_route -end_incremental -congestion_report_file $reports/eco_${round}_cong
 # =============================================================================
 
 # The router can stop on a pin of an untouched cell whose old wire enters a
-# worker while every access point of the pin lies outside it (DRT-1231, in
-# the resumed run signoff_2). The nets of that cell then lose their wires too
-# and the route starts again, at most twice. The pin is read from the
-# stage's log, which make writes.
+# worker while every access point of the pin lies outside it (DRT-1231). In
+# signoff_2 and signoff_5 it did so on the SE and SI pins of untouched scan
+# flops, in passes after the first, although in signoff_5 every changed cell
+# had a free site on each side, and a second attempt stopped on two other
+# flops. The nets of every cell named in such a stop lose their wires and the
+# route starts again. After the third stop every signal wire is removed and
+# the block is routed in detail once more along the guides that the route
+# stage and the ECO left, so that no pass starts from old wires. The pins
+# are read from the stage's log, which make writes.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set cleared_cells {}
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
         break
     }
+    if {$attempt > 3} {
+        error "ECO round $round: detailed route attempt $attempt failed ($message)"
+    }
     set pins {}
     if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
         set log [open $::env(ECO_LOG)]
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
+            lappend pins $pin
+        }
         close $log
     }
-    if {$attempt >= 3 || [llength $pins] == 0} {
-        error "ECO round $round: detailed route attempt $attempt failed ($message)"
+    if {[llength $pins] == 0} {
+        error "ECO round $round: detailed route attempt $attempt failed ($message), and no DRT-1231 pin is in the log"
     }
-    set pin [lindex $pins end]
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-        error "ECO round $round: detailed route stopped on $pin, whose cell is not found"
+    if {$attempt == 3} {
+        set removed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr removed
+            }
+        }
+        puts "ECO round $round: detailed route attempt $attempt stopped on DRT-1231; the wires of all $removed routed nets removed, the guides kept"
+        continue
     }
     set cleared 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+    foreach pin [lsort -unique $pins] {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {[dict exists $cleared_cells $name]} {
+            continue
         }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "ECO round $round: detailed route stopped on $pin, whose cell is not found"
+        }
+        dict set cleared_cells $name 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+        puts "ECO round $round: detailed route attempt $attempt stopped on $pin"
     }
-    puts "ECO round $round: detailed route attempt $attempt stopped on $pin; the wires of $cleared nets of [$inst getName] removed"
+    puts "ECO round $round: the wires of $cleared nets of the stopped cells removed"
 }
 global_connect
 
