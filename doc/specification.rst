@@ -22,8 +22,9 @@ time. The per-head bias and shift and the context length arrive on an 8-bit
 register ring with its own clock.
 
 The block is hardened flat as one ASAP7 macro named ``torne_sas``, which is
-also the top module. It runs at 1.125 GHz (0.889 ns) and holds about 50,000
-placed cells and eight SRAM macros. Its parameters are listed below.
+also the top module. It runs at 1.125 GHz (0.889 ns) and holds eight SRAM
+macros and about 100,000 placed cells at 8 MAC lanes, against a first
+estimate of 50,000 (section 3). Its parameters are listed below.
 
 ================ ============== ===============================================
 Parameter        Value          Meaning
@@ -73,26 +74,34 @@ at most 8 x 255 = 2,040, so 11 bits hold it without saturation.
 3 Units and pipeline
 ====================
 
-Each unit below is one module. The plan's first estimates, at 16 MAC lanes,
-stand beside the cell counts of the first 8-lane synthesis (run synth_4),
-before the flow removes the synthesis buffers.
+Each unit below is one module. The table gives the plan's first estimates
+at 16 MAC lanes, the planned size at 8 lanes and the measured cells. The
+planned cells are those of the first 8-lane synthesis (run synth_4) with its
+synthesis buffers, plus about 7,000 buffers for the clock tree, the ports
+and the repairs, which make the planned size of 100,000 cells. The measured
+cells are those of the LVT and SLVT synthesis of run signoff_5 (commit
+13173f0) and of its database after global route, read by
+``flow/report_final.tcl``. Repair and hold buffers that the tools insert
+outside a unit count as buffers.
 
-=================== ============================================================ ====== ====== =======
-Module              Function                                                     Flops  Cells  Cells
-                                                                                 (est.) (est.) (synth)
-=================== ============================================================ ====== ====== =======
-``lut_builder``     Query buffer, MAC lanes, adder tree, bias, shift, saturation 1,300  9,000  9,805
-``lut_table``       Build table and active table, 1,024 bits each                2,048  3,000  6,705
-``scanner``         Code read, code register, 32 gather selects, 4 adder trees   700    5,500  8,997
-``sorter`` (x4)     64-entry insertion sorter with its shadow list               10,500 24,000 49,245
-``merge_unit``      Four-way merge of the shadow lists, two list buffers         1,500  3,000  5,380
-``fetch_scheduler`` Credit counters, pick of the best request with a credit      200    1,500  7,172
-``stream_loader``   Stream framing, writes into the free memory halves           400    2,000  1,669
-``ring_config``     Ring chain, hold register, crossing, core copy               900    2,000  2,247
-``head_sequencer``  Head numbering, ping-pong ownership, start conditions        150    1,000  292
-Memories and top    Read selects and write registers of the two memories         ..     ..     1,529
-Total                                                                            17,700 51,000 93,041
-=================== ============================================================ ====== ====== =======
+=================== ============================================================ ====== ====== ======= ======= =======
+Module              Function                                                     Flops  Cells  Cells   Cells   Cells
+                                                                                 (est.) (est.) planned synth.  routed
+=================== ============================================================ ====== ====== ======= ======= =======
+``lut_builder``     Query buffer, MAC lanes, adder tree, bias, shift, saturation 1,300  9,000  9,805   9,741   9,567
+``lut_table``       Build table and active table, 1,024 bits each                2,048  3,000  6,705   6,721   6,538
+``scanner``         Code read, code register, 32 gather selects, 4 adder trees   700    5,500  8,997   9,032   8,856
+``sorter`` (x4)     64-entry insertion sorter with its shadow list               10,500 24,000 49,245  48,197  49,216
+``merge_unit``      Four-way merge of the shadow lists, two list buffers         1,500  3,000  5,380   5,324   5,672
+``fetch_scheduler`` Credit counters, pick of the best request with a credit      200    1,500  7,172   7,416   7,024
+``stream_loader``   Stream framing, writes into the free memory halves           400    2,000  1,669   1,662   1,790
+``ring_config``     Ring chain, hold register, crossing, core copy               900    2,000  2,247   2,261   2,238
+``head_sequencer``  Head numbering, ping-pong ownership, start conditions        150    1,000  292     292     284
+Memories and top    Read selects and write registers of the two memories         ..     ..     1,529   1,431   1,725
+Buffers             Clock tree, port, repair and hold buffers                    ..     ..     6,959   ..      9,615
+Total                                                                            17,700 51,000 100,000 92,077  102,525
+=================== ============================================================ ====== ====== ======= ======= =======
+
 
 The synthesized netlist holds 18,491 flops, near the estimate, but about twice
 the estimated logic, because the sorters' compare and shift network maps to

@@ -28,7 +28,7 @@ Synthesis to clock tree     14 min      92,077 cells, no RVT; port registers wit
                                         (u_core_reset/reset, no earlier leaf in reach)
 Global route                29 min      no overflow, 872,936 um; 4,225 hold buffers;
                                         setup -9.8 ps, hold +10.5 ps on the global
-                                        routes' estimates; 100,103 cells
+                                        routes' estimates; 102,525 cells
 Detailed route              65 min      0 violations; 34.2 GB peak
 ECO round 1                 {ECO1}
 ECO round 2                 {ECO2}
