@@ -77,12 +77,13 @@ which lost 86 ps of setup.
 Open, each in `signoff/pending` with its figure:
 
 - The ECO's detailed route stops on DRT-1231 on the scan pins (SE, SI) of
-  untouched flops in its later passes. It did so in signoff_2 and twice in
-  signoff_5, not in eco_1. A new neighbour was not the cause in signoff_2
+  untouched flops in its later passes. It did so in signoff_2 and three
+  times in signoff_5 (on three flops), not in eco_1. A new neighbour was not the cause in signoff_2
   (runs/eco_1.rst), and the free site kept beside each changed cell did not
   prevent it in signoff_5. Commit 99a4676 clears every cell named in a stop
-  and, after the third, routes the block along the kept guides; it has not
-  been run.
+  and, after the third, routes the block along the kept guides; signoff_5
+  was resumed with it from the ECO stage and had not finished at this
+  commit.
 - Setup, output setup, hold, slew and capacitance: signoff_4's sign-off
   misses stand until a run reaches a verdict. signoff_5's detailed route
   gave setup +2.0 ps and hold -1.6 ps on its extraction, with 61 slew pins
