@@ -74,13 +74,14 @@ synthesized and repaired on LVT and SLVT alone before the Vt recovery
 the nets whose pins changed (eco_1), in place of signoff_4's full re-route,
 which lost 86 ps of setup.
 
-Open, each in `signoff/pending` with its figure:
+Open (the timing and electrical misses stand in `signoff/pending` with
+their figures):
 
 - The ECO's detailed route stops on DRT-1231 on the scan pins (SE, SI) of
   untouched flops in its later passes. It did so in signoff_2 and three
-  times in signoff_5 (on three flops), not in eco_1. A new neighbour was not the cause in signoff_2
-  (runs/eco_1.rst), and the free site kept beside each changed cell did not
-  prevent it in signoff_5. Commit 99a4676 clears every cell named in a stop
+  times in signoff_5 (on three flops), not in eco_1. A new neighbour was
+  not the cause in signoff_2 (runs/eco_1.rst), and the free site kept
+  beside each changed cell did not prevent it in signoff_5. Commit 99a4676 clears every cell named in a stop
   and, after the third, routes the block along the kept guides; signoff_5
   was resumed with it from the ECO stage and had not finished at this
   commit.
