@@ -107,8 +107,8 @@ command on the function checks (lock, design, bench, coverage, mutants), the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone with an empty HOME in 19 minutes at commit
-13173f0 (run ci_11, four threads beside the release run); later commits
-change the ECO's retry, records and documents.
+13173f0 (run ci_11) and again at 41bca83 (run ci_12), each on four threads
+beside the release run; later commits change only records and documents.
 
 `make signoff` rebuilds every result from a clean checkout (synthesis,
 placement, clock tree, routing, the timing ECO, the Vt recovery, fill, GDS,
