@@ -85,7 +85,9 @@ names, and after a third stop removes every signal wire and routes the block
 along the guides that the route stage and the ECO left (no pass then starts
 from old wires); it has not been run to its end. The run was resumed in its
 clone at 3369aac from the ECO stage (the earlier stages' stamps held), and
-had not finished when this record was written.
+had not finished when this record was written. Its first attempt stopped
+on the same SE pin at the same pass, at 21:27, so the stops repeat exactly
+at a fixed thread count.
 
 3. Verdict and misses
 =====================
