@@ -33,7 +33,12 @@ puts [format "Global route: before repair, setup WNS %.1f ps, TNS %.1f ps, hold 
     [expr {1e12 * [sta::worst_slack_cmd min]}]]
 
 global_route -start_incremental
-repair_design
+# The detailed route of signoff_5 came out with 61 slew violations in the
+# timer's count on its own extraction, after a repair here with no margin,
+# and its ECO took 100 buffers in 51 nets for them. Slew and capacitance are
+# repaired here with a margin, so that the extracted wires keep within the
+# limits and the ECO is left with little to route.
+repair_design -slew_margin 20 -cap_margin 10
 # Extracted detailed routes against these estimates, worst slack in ps:
 #
 #   run         setup GR  extracted   hold GR  extracted
