@@ -101,14 +101,24 @@ $(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
 # Timing ECO in two rounds, each on the previous round's extracted wires. A
 # round repairs, legalizes the changed cells and routes only their nets; the
 # second keeps the database as it is when the first left nothing to repair.
+# When the detailed route stops on DRT-1231, eco_route.tcl routes again in a
+# new session from the <stage>_retry database (attempts 2 to 4, each with its
+# own log); the stage fails unless one attempt writes the round's database.
 define eco_round
 $(BUILD)/$(1).stamp: $(BUILD)/$(2).stamp FORCE
-	$$(call stamp,flow/eco.tcl flow/extract.tcl $(COMMON) constraints/func.sdc $(BUILD)/$(2).stamp,round $(3))
+	$$(call stamp,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(COMMON) constraints/func.sdc $(BUILD)/$(2).stamp,round $(3))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(BUILD)/$(2).spef
 	@mkdir -p $(LOGS) $(REPORTS)
+	rm -f $$@ $(BUILD)/$(1)_retry.odb
 	/usr/bin/time -f '$(1): %e s elapsed, %M kB' env ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_ROUND=$(3) ECO_LOG=$(LOGS)/$(1).log \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(1).log
+	for attempt in 2 3 4; do \
+	    [ -f $(BUILD)/$(1)_retry.odb ] || break; \
+	    /usr/bin/time -f "$(1) attempt $$$$attempt: %e s elapsed, %M kB" env ECO_OUTPUT=$(1) ECO_ROUND=$(3) ECO_ATTEMPT=$$$$attempt \
+	        ECO_LOG=$(LOGS)/$(1)_attempt_$$$$attempt.log $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/$(1)_attempt_$$$$attempt.log || exit 1; \
+	done
+	@test -f $$@ && test ! -f $(BUILD)/$(1)_retry.odb || { echo "$(1): no attempt of the ECO route ended"; exit 1; }
 endef
 
 $(eval $(call eco_round,12_eco_1,11_droute,1))

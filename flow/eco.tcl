@@ -197,69 +197,8 @@ global_route -end_incremental -congestion_report_file $reports/eco_${round}_cong
 # Detailed route of the changed nets
 # =============================================================================
 
-# The router can stop on a pin of an untouched cell whose old wire enters a
-# worker while every access point of the pin lies outside it (DRT-1231). In
-# signoff_2 and signoff_5 it did so on the SE and SI pins of untouched scan
-# flops, in passes after the first, although in signoff_5 every changed cell
-# had a free site on each side, and a second attempt stopped on two other
-# flops. The nets of every cell named in such a stop lose their wires and the
-# route starts again. After the third stop every signal wire is removed and
-# the block is routed in detail once more along the guides that the route
-# stage and the ECO left, so that no pass starts from old wires. The pins
-# are read from the stage's log, which make writes.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set cleared_cells {}
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-        break
-    }
-    if {$attempt > 3} {
-        error "ECO round $round: detailed route attempt $attempt failed ($message)"
-    }
-    set pins {}
-    if {[info exists ::env(ECO_LOG)] && [file exists $::env(ECO_LOG)]} {
-        set log [open $::env(ECO_LOG)]
-        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]] {
-            lappend pins $pin
-        }
-        close $log
-    }
-    if {[llength $pins] == 0} {
-        error "ECO round $round: detailed route attempt $attempt failed ($message), and no DRT-1231 pin is in the log"
-    }
-    if {$attempt == 3} {
-        set removed 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr removed
-            }
-        }
-        puts "ECO round $round: detailed route attempt $attempt stopped on DRT-1231; the wires of all $removed routed nets removed, the guides kept"
-        continue
-    }
-    set cleared 0
-    foreach pin [lsort -unique $pins] {
-        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-        if {[dict exists $cleared_cells $name]} {
-            continue
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "ECO round $round: detailed route stopped on $pin, whose cell is not found"
-        }
-        dict set cleared_cells $name 1
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        puts "ECO round $round: detailed route attempt $attempt stopped on $pin"
-    }
-    puts "ECO round $round: the wires of $cleared nets of the stopped cells removed"
-}
-global_connect
-
-save_stage $output
+# First attempt; on a stop (DRT-1231) the stage goes on in new sessions
+# (flow/eco_route.tcl)
+set ::eco_route_procs_only 1
+source [file join [file dirname [info script]] eco_route.tcl]
+eco_route_attempt $round $output 1 $::env(ECO_LOG)
