@@ -5,9 +5,13 @@
 include = "signoff/torne_sas.limits.toml"
 design  = "design.json"
 
+# The timing of a stage before the final one: -D stage=12_eco
+[vars]
+stage = "final"
+
 [files]
 synth = "build/torne_sas/1_synth.v"
-odb   = "build/torne_sas/final.odb"
+odb   = "build/torne_sas/$stage.odb"
 gds   = "build/torne_sas/final.gds"
 
 # ------------------------------------------------------------------------------
