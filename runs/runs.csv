@@ -37,3 +37,6 @@ eco_1,ECO round on a routed database,8,,,77,,225.56 x 161.46,,3.4,0.0,0.3,,0,inc
 ci_11,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 13173f0 with THREADS=4 beside the release run signoff_5 (detailed route on 8 threads): .ci/run passed in 1128 s
 signoff_5,release (stopped in the ECO),8,102525,,77,15615,225.56 x 161.46,62.68,2.0,0.0,-1.6,0,0 (route),make signoff from a clean clone of 5b177b4 advanced to 13173f0 before its ECO: LVT and SLVT only (synthesis 92077 cells no RVT); global route -9.8/+10.5 ps on estimates; detailed route 65 min 0 violations with +2.0/-1.6 ps and 61 slew pins on its extraction; ECO round 1 stopped on DRT-1231 three times (SE and SI pins of untouched flops) and the run ended at 20:50 without a verdict; cells and utilization of the global route database
 ci_12,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 41bca83 with THREADS=4 beside the resumed signoff_5 ECO on 8 threads: .ci/run passed in 1141 s
+cts_4,clock tree,8,,,77,,225.56 x 161.46,,,,,not run,not run,make cts THREADS=3 at f7e2ea9 with every late port register (over 20 ps) lacking an earlier leaf hung on its leaf buffer's input net: port registers within 58.9 ps at FF (was 37.1); not kept
+cts_5,clock tree,8,,,77,,225.56 x 161.46,,,,,not run,not run,as cts_4 for registers over 30 ps only: 10 registers on clknet_4_2__leaf_core_clk_regs; within 59.0 ps at FF; not kept
+cts_6,clock tree,8,,,77,,225.56 x 161.46,,,,,not run,not run,as cts_5 with a BUFx4 of their own from that net per net: 50 registers behind three buffers; within 105.6 ps at SS; not kept
