@@ -58,19 +58,13 @@
         return mask;
     endfunction
 
-    // Count as a balanced tree, so that removing one rank changes only the
-    // sums on its path
-    function automatic logic [6:0] count(logic [63:0] set);
-        logic [6:0] sum [64];
-        for (int r = 0; r < 64; r++) begin
-            sum[r] = {6'd0, set[r]};
+    function automatic logic [6:0] count_group(logic [7:0] set);
+        logic [6:0] sum;
+        sum = 7'd0;
+        for (int r = 0; r < 8; r++) begin
+            sum = sum + {6'd0, set[r]};
         end
-        for (int width = 32; width >= 1; width = width / 2) begin
-            for (int r = 0; r < width; r++) begin
-                sum[r] = sum[2 * r] + sum[2 * r + 1];
-            end
-        end
-        return sum[0];
+        return sum;
     endfunction
 
     // A bank's pending requests are its members from its first rank on
@@ -86,20 +80,60 @@
     end
 
     // -------------------------------------------------------------------------
+    // Shadow of the ranks still to issue
+    // -------------------------------------------------------------------------
+
+    // The whole list is pending when the drain starts, and each issue takes
+    // out the rank that it sends. Counts per group of eight ranks split the
+    // pending count into sums of which one term changes per issue. They are
+    // seven bits wide, so the sum of the eight falls by one at every issue
+    // without a bound on the group that issues.
+    logic [63:0] formal_remaining;
+    logic [6:0]  formal_group_count [8];
+
+    always_ff @(posedge clock) begin
+        if (list_state == ADVANCE) begin
+            formal_remaining <= in_list;
+            for (int g = 0; g < 8; g++) begin
+                formal_group_count[g] <= count_group(in_list[8 * g +: 8]);
+            end
+        end else if (issue) begin
+            formal_remaining[pick_rank] <= 1'b0;
+            formal_group_count[pick_rank[5:3]] <= formal_group_count[pick_rank[5:3]] - 7'd1;
+        end
+    end
+
+    logic [6:0] formal_count_sum;
+
+    always_comb begin
+        formal_count_sum = 7'd0;
+        for (int g = 0; g < 8; g++) begin
+            formal_count_sum = formal_count_sum + formal_group_count[g];
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Invariants
     // -------------------------------------------------------------------------
 
-    localparam int INVARIANTS = 10;
+    localparam int INVARIANTS = 16;
 
     logic [INVARIANTS-1:0] invariant;
+
+    // Issue of bank 7 as the mutant has it, without the DRAIN term
+    logic mutant_win;
+
+    assign mutant_win = ready_bank[7] && !(|(ready_bank & lower[7]));
 
     always_comb begin
         invariant = '1;
 
-        // No bank holds a request outside DRAIN
+        // No bank holds a request outside DRAIN, so the mutant issues as
+        // the design does
         if (list_state != DRAIN) begin
             invariant[0] = (first_valid == '0);
         end
+        invariant[0] &= (mutant_win == win[7]);
 
         if (list_state != IDLE) begin
             invariant[1] = list_full && !list_release;
@@ -120,11 +154,27 @@
                     invariant[4] &= member[b][second_rank[b]];
                     invariant[4] &= ((member[b] & ~from_rank(second_rank[b])) == 64'd0);
                 end
+                for (int o = 0; o < BANKS; o++) begin
+                    if (o != b && second_valid[b] && second_valid[o]) begin
+                        invariant[15] &= (second_rank[o] != second_rank[b]);
+                    end
+                end
             end
         end
 
         if (list_state == DRAIN) begin
-            invariant[5] = (pending_count == count(formal_all));
+
+            // Pending count
+            invariant[5] = (pending_count == formal_count_sum);
+            for (int g = 0; g < 8; g++) begin
+                invariant[10] &= (formal_group_count[g] == count_group(formal_remaining[8 * g +: 8]));
+            end
+            invariant[11] = (formal_remaining == formal_all);
+
+            // One winner at most
+            invariant[13] = ((win & (win - 8'd1)) == 8'd0);
+
+            // Bank queues and their order
             for (int b = 0; b < BANKS; b++) begin
                 invariant[6] &= !search_all[b];
                 if (first_valid[b]) begin
@@ -139,6 +189,10 @@
                 for (int o = 0; o < BANKS; o++) begin
                     if (o != b && first_valid[b] && first_valid[o]) begin
                         invariant[9] &= (lower[b][o] == (first_rank[o] < first_rank[b]));
+                        invariant[12] &= (first_rank[o] != first_rank[b]);
+                    end
+                    if (o != b && second_valid[b] && first_valid[o]) begin
+                        invariant[14] &= (first_rank[o] != second_rank[b]);
                     end
                 end
             end
@@ -153,9 +207,35 @@
         previous_invariant <= invariant | {INVARIANTS{!formal_started}};
     end
 
+    // Invariant 9 is proved in parts, by what the edge before did: an
+    // issue of one bank, the advance of all banks, or neither.
+    logic             previous_advance = 1'b0;
+    logic [BANKS-1:0] previous_win     = '0;
+
+    always_ff @(posedge clock) begin
+        previous_advance <= (list_state == ADVANCE);
+        previous_win     <= win;
+    end
+
+    logic in_part;
+
+`ifdef PART
+    if (`PART < BANKS) begin : g_part_issue
+        assign in_part = previous_win[`PART];
+    end else if (`PART == BANKS) begin : g_part_advance
+        assign in_part = previous_advance;
+    end else begin : g_part_hold
+        assign in_part = !previous_advance && (previous_win == '0);
+    end
+`else
+    assign in_part = 1'b1;
+`endif
+
     always_comb begin
         if (formal_started) begin
             assume (&previous_invariant);
-            assert (invariant[`INVARIANT]);
+            if (in_part) begin
+                assert (invariant[`INVARIANT]);
+            end
         end
     end

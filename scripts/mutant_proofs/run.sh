@@ -3,7 +3,7 @@
 # run.sh  -  Proofs that three surviving mutants change no port
 # =============================================================================
 #
-# Usage: scripts/mutant_proofs/run.sh [--work DIR] [CASE ...]
+# Usage: scripts/mutant_proofs/run.sh [--work DIR] [--jobs N] [CASE ...]
 
 set -u -o pipefail
 
@@ -12,16 +12,22 @@ proof_dir=$project_dir/scripts/mutant_proofs
 rtl_dir=$project_dir/rtl
 work=$project_dir/build/tb_mutants/proofs
 time_limit=${MUTANT_PROOF_TIME_LIMIT:-1800}
+jobs=1
 all_cases="credit_reset credit_reset_bad drain_state drain_state_bad fill_enable fill_enable_bad"
 
 cases=""
 while [ $# -gt 0 ]; do
     case $1 in
         --work) work=$(realpath -m "$2"); shift 2 ;;
+        --jobs) jobs=$2; shift 2 ;;
         *)      cases="$cases $1"; shift ;;
     esac
 done
 [ -n "$cases" ] || cases=$all_cases
+
+case $jobs in
+    ''|*[!0-9]*|0) echo "--jobs needs a count of one or more"; exit 1 ;;
+esac
 
 # =============================================================================
 # Helpers
@@ -49,6 +55,25 @@ insert_before() {
         BEGIN { local $/; open(my $handle, "<", $ENV{TEXT_FILE}) or die "$ENV{TEXT_FILE}\n"; $text = <$handle>; }
         $count = s/^(?=\Q$ENV{PATTERN}\E)/$text/mg;
         die "insert before \"$ENV{PATTERN}\" matched $count times\n" unless $count == 1;' "$file"
+}
+
+# One SBY task under the time limit, its result and seconds beside its log
+run_task() {
+    local case_dir=$1
+    local sby_name=$2
+    local log=$case_dir/${sby_name%.sby}.log
+    local start=$SECONDS
+    local status
+    local task_result
+    (cd "$case_dir" && timeout "$time_limit" sby -f "$sby_name" > "$log" 2>&1)
+    status=$?
+    task_result=$(grep -o 'DONE (\(PASS\|FAIL\)' "$log" | tail -1 | sed 's/DONE (//')
+    if [ "$status" = 124 ]; then
+        task_result=TIMEOUT
+    elif [ -z "$task_result" ]; then
+        task_result=ERROR
+    fi
+    echo "$task_result $((SECONDS - start))" > "$case_dir/${sby_name%.sby}.result"
 }
 
 prepare() {
@@ -95,7 +120,19 @@ setup_drain_state() {
 
     # One task for each invariant, each assuming all of them at the edge
     # before, so a bad input fails in the task of the first one it breaks
-    for invariant in $(seq 0 9); do
+    local invariants
+    invariants=$(sed -n 's/^ *localparam int INVARIANTS = \([0-9]*\);$/\1/p' "$proof_dir/drain_state_invariants.svh")
+    [ -n "$invariants" ] || { echo "no invariant count in drain_state_invariants.svh"; return 1; }
+    for invariant in $(seq 0 $((invariants - 1))); do
+        if [ "$invariant" = 9 ]; then
+            # The bank order in ten parts: an issue of each bank, the
+            # advance of all banks, and an edge with neither
+            for part in $(seq 0 9); do
+                sed "s/-DINVARIANT=0 /-DINVARIANT=9 -DPART=$part /" "$case_dir/drain_state.sby" > "$case_dir/drain_state_9_$part.sby"
+                echo "drain_state_9_$part.sby"
+            done
+            continue
+        fi
         sed "s/-DINVARIANT=0 /-DINVARIANT=$invariant /" "$case_dir/drain_state.sby" > "$case_dir/drain_state_$invariant.sby"
         echo "drain_state_$invariant.sby"
     done
@@ -160,23 +197,32 @@ for name in $cases; do
         done
     fi
 
-    # Only a finished run counts, a time-out or a crash is a failure of the case
+    # Tasks start in order, and none starts after one has failed. Only a
+    # finished run counts, a time-out or a crash is a failure of the case.
     start=$(date +%s)
+    for sby_name in $sby_file; do
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+            wait -n
+        done
+        if grep -qsv '^PASS ' "$case_dir"/*.result; then
+            break
+        fi
+        run_task "$case_dir" "$sby_name" &
+    done
+    wait
+
     result=PASS
     for sby_name in $sby_file; do
-        log=$case_dir/${sby_name%.sby}.log
-        (cd "$case_dir" && timeout "$time_limit" sby -f "$sby_name" > "$log" 2>&1)
-        status=$?
-        task_result=$(grep -o 'DONE (\(PASS\|FAIL\)' "$log" | tail -1 | sed 's/DONE (//')
-        if [ "$status" = 124 ]; then
-            task_result=TIMEOUT
-        elif [ -z "$task_result" ]; then
-            task_result=ERROR
+        result_file=$case_dir/${sby_name%.sby}.result
+        if [ ! -f "$result_file" ]; then
+            [ "$result" = PASS ] && result="ERROR in $sby_name, not run"
+            continue
         fi
-        if [ "$task_result" != PASS ]; then
+        read -r task_result task_seconds < "$result_file"
+        [ "$sby_file" = "$sby_name" ] || echo "    ${sby_name%.sby}: $task_result in $task_seconds s"
+        if [ "$result" = PASS ] && [ "$task_result" != PASS ]; then
             result="$task_result in $sby_name"
             [ "$task_result" = FAIL ] && result=FAIL
-            break
         fi
     done
     seconds=$(( $(date +%s) - start ))
