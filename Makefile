@@ -102,7 +102,7 @@ $(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
 # round repairs, legalizes the changed cells and routes only their nets; the
 # second keeps the database as it is when the first left nothing to repair.
 # When the detailed route stops on DRT-1231, eco_route.tcl routes again in a
-# new session from the <stage>_retry database (attempts 2 to 4, each with its
+# new session from the <stage>_retry database (attempts 2 and 3, each with its
 # own log); the stage fails unless one attempt writes the round's database.
 define eco_round
 $(BUILD)/$(1).stamp: $(BUILD)/$(2).stamp FORCE
@@ -113,7 +113,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(BUILD)/$(2).spef
 	rm -f $$@ $(BUILD)/$(1)_retry.odb
 	/usr/bin/time -f '$(1): %e s elapsed, %M kB' env ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_ROUND=$(3) ECO_LOG=$(LOGS)/$(1).log \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(1).log
-	for attempt in 2 3 4; do \
+	for attempt in 2 3; do \
 	    [ -f $(BUILD)/$(1)_retry.odb ] || break; \
 	    /usr/bin/time -f "$(1) attempt $$$$attempt: %e s elapsed, %M kB" env ECO_OUTPUT=$(1) ECO_ROUND=$(3) ECO_ATTEMPT=$$$$attempt \
 	        ECO_LOG=$(LOGS)/$(1)_attempt_$$$$attempt.log $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(LOGS)/$(1)_attempt_$$$$attempt.log || exit 1; \

@@ -11,15 +11,18 @@
 # in a session of its own on a saved database:
 #
 #   1. eco.tcl routes once after the repair;
-#   2, 3. on a stop, the nets of every cell named in the stop lose their
+#   2. on a stop, the nets of every cell named in the stop lose their
 #      wires, the database is saved as <stage>_retry and this script routes
 #      it again in a new session;
-#   4. after a third stop every signal wire is removed and the block is
+#   3. after a second stop every signal wire is removed and the block is
 #      routed once more along the guides of the route stage and the ECO, so
 #      that no pass starts from an old wire.
 #
-# A fourth stop fails the stage. Sourced by eco.tcl, the file only defines
-# eco_route_attempt; run alone (ECO_OUTPUT, ECO_ROUND, ECO_ATTEMPT, ECO_LOG),
+# In signoff_6 the first attempt stopped after 45 minutes with only two
+# changed cells and four nets to route, so the stops do not come from the
+# changes, and an attempt on old wires takes about as long as a route along
+# the guides. A third stop fails the stage. Sourced by eco.tcl, the file
+# only defines eco_route_attempt; run alone (ECO_OUTPUT, ECO_ROUND, ECO_ATTEMPT, ECO_LOG),
 # it opens <ECO_OUTPUT>_retry and makes the given attempt.
 
 proc eco_stop_pins {log_file} {
@@ -50,7 +53,7 @@ proc eco_route_attempt {round output attempt log_file} {
         puts "ECO round $round: detailed route attempt $attempt ended"
         return
     }
-    if {$attempt >= 4} {
+    if {$attempt >= 3} {
         error "ECO round $round: detailed route attempt $attempt failed ($message)"
     }
     set pins [eco_stop_pins $log_file]
@@ -60,7 +63,7 @@ proc eco_route_attempt {round output attempt log_file} {
     foreach pin $pins {
         puts "ECO round $round: detailed route attempt $attempt stopped on $pin"
     }
-    if {$attempt == 3} {
+    if {$attempt == 2} {
         set removed 0
         foreach net [$block getNets] {
             if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
