@@ -175,6 +175,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 views: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.spef \
        $(BUILD)/torne_sas_slow.lib $(BUILD)/torne_sas_typical.lib $(BUILD)/torne_sas_fast.lib
 
+include flow/handoff.mk
+
 # =============================================================================
 # Reports at placement
 # =============================================================================

@@ -1,0 +1,374 @@
+===============================
+TORNE-SAS integration notes
+===============================
+
+1 Design
+========
+
+TORNE-SAS is the sparse-attention block selector of the long-context
+inference accelerator. It is hardened flat as one ASAP7 block named
+``torne_sas``, 232.848 x 166.320 um, with eight SRAM macros inside, and runs
+``core_clk`` at 1.125 GHz. Each compute die carries four instances, one per
+attention cluster. The ports and every rule seen at them are given in the
+TORNE-SAS interface, and the design behind them in the TORNE-SAS
+specification.
+
+The block is not signed off. The open items are listed in section 12.
+
+2 Views
+=======
+
+``make handoff`` builds every view that chip integration takes into
+``build/torne_sas/handoff``, from the final layout of ``make final``. Each
+view is copied from the rule of ``make views`` that builds it, except the
+constraints, which are written for the hand-off. The views are listed below.
+
+========================= ==================================================== ===================================
+File                      Content                                              Made by
+========================= ==================================================== ===================================
+``torne_sas.gds``         Layout with the standard cells merged, macro cells   KLayout from the final DEF
+                          empty (the kit has no layout of the SRAM macros)
+``torne_sas.lef``         Abstract with the pins, supply straps and            ``write_abstract_lef``
+                          obstructions on every layer from M1 to M9            ``-bloat_occupied_layers``
+``torne_sas.v``           Final netlist without fillers and taps               ``write_verilog`` in the finish stage
+``torne_sas.spef``        Parasitics of the final layout                       OpenRCX with the kit's rules
+``torne_sas_slow.lib``    Timing view at SS, 0.63 V, 100 C                     ``write_timing_model``, one corner
+``torne_sas_typical.lib`` Timing view at TT                                    a session, on the final SPEF
+``torne_sas_fast.lib``    Timing view at FF
+``torne_sas_func.sdc``    Functional mode constraints                          ``write_sdc`` on the final database
+``torne_sas_shift.sdc``   Scan shift mode constraints                          with SPEF, SS and FF
+========================= ==================================================== ===================================
+
+2.1 Constraints
+---------------
+
+The project's constraints compute each port delay's reference on the
+layout, with a procedure from a file of the sign-off tool. The hand-off
+constraints are therefore written by the timer after the mode's constraints
+have been read on the final database with its SPEF at SS and FF. Every port
+delay is a number of picoseconds, counted from the clock pin of the register
+nearest the mean clock arrival at both corners (``-reference_pin``), and the
+clocks are propagated. ``set_units -time ps -capacitance fF`` is added after
+``current_design``, because ``write_sdc`` gives values in the session's units
+without naming them.
+
+A file is kept only when ``scripts/handoff/check_sdc.tcl`` passes it. The
+check evaluates the file in a Tcl interpreter that holds the SDC commands
+and ``list`` alone, with no variable, so a sourced file, a variable of any
+tool or a computed value stops it. Every port delay must also be a number
+with a clock, and the file must name its units and hold clocks, input
+delays and output delays. ``make handoff-sdc-fails`` runs the check on four
+files made from the functional constraints: one that sources a file, one
+with a variable for a delay, one with a delay computed from the
+environment and an empty one. Each of them fails.
+
+2.2 Read-back
+-------------
+
+``make handoff-check`` reads the views back as the chip will. An empty top
+(``torne_sas_readback``), generated from the final netlist's ports, holds
+one instance of ``torne_sas`` with every port connected straight to a top
+port. At each corner the tech LEF, the kit's cell LEFs, the block's LEF and
+its Liberty view are read into that top once, and the port paths are timed
+with the mode's hand-off constraints. The flat layout is timed at the same
+corner from the final database and SPEF with the mode's own constraints.
+Each corner and each mode runs in sessions of its own.
+
+In the top the block's clock pin is the reference, while the port budgets
+count from the mean clock arrival at the block's registers. The read-back
+therefore adds the flat session's mean arrival to each input delay and takes
+it from each output delay. The check fails when a view cannot be read, when
+a pin of the LEF or Liberty view has no port in the netlist or the reverse,
+when a port falls in no group, and when a group is timed in one view only.
+``make handoff-check-fails`` renames ``query_valid`` in a copy of the slow
+Liberty view, and the check fails on it.
+
+Run handoff_1 built the views and read them back on a copy of run
+signoff_6's detailed-route database and SPEF, before its ECO and Vt
+recovery. Every view was read and every pin matched. The worst slacks of
+the functional mode are listed below, setup at SS and hold at FF, for the
+Liberty view in the top and for the flat layout.
+
+=============================== ========= ========= ========= =========
+Ports                           Setup SS, Setup SS, Hold FF,  Hold FF,
+                                Liberty   flat      Liberty   flat
+=============================== ========= ========= ========= =========
+``query_data``, ``query_valid`` 277.4     227.3     41.1      8.2
+``query_ready``                 101.9     130.4     186.7     59.2
+``stream_data``,                168.7     116.6     41.4      8.7
+``stream_valid``
+``stream_ready``                54.6      72.8      186.6     66.9
+``fetch_credit``                290.2     243.4     38.9      6.1
+``fetch_data``, ``fetch_valid`` 62.8      87.5      44.5      48.6
+``ring_in_*``                   4,839.9   4,820.1   28.6      8.8
+``ring_out_*``                  4,750.1   4,762.9   56.4      59.8
+=============================== ========= ========= ========= =========
+
+Values are in ps. In both modes the Liberty views are optimistic at every
+functional input, by up to 53.4 ps in setup and 63.2 ps in hold (both at
+SS), and for hold at the ready outputs, by up to 202.6 ps at SS on
+``query_ready``. ``write_timing_model``
+sets the constraints' derates aside while it builds the arcs, so a setup or
+hold margin of an input carries no OCV on the block's clock tree or data
+path. Each clock-to-output arc also holds one delay, the late one, which
+serves hold as well. The reset ports differ by up to 197.6 ps, because
+their bound ignores clock latency in the flat timing while the Liberty view
+has only a setup arc that includes it. The Liberty views therefore serve
+planning and the setup of outputs. Input timing and every hold check at
+the boundary must be signed off on the netlist with its SPEF and the
+hand-off constraints.
+
+The read-back of run handoff_1 failed on one group. In shift mode the flat
+timing leaves ``scan_in[15]`` unconstrained, while the Liberty views, which
+are made from the functional constraints only, time it. Probes of the same
+database at SS found that only ``scan_in[0]`` reaches a constrained endpoint
+in shift mode, and that 1,541 of the 18,507 scan inputs (``SI``) of the
+flops are constrained endpoints in shift mode, against all of them in func
+mode. Most shift paths are therefore not timed by OpenSTA in shift mode. The
+likely cause, not yet confirmed on this database, is that shift mode holds
+the clock gates' test enable at 1, and OpenSTA then passes no rising edge
+through an ICG cell, so every register behind a clock gate is left
+unclocked. The sign-off command times such registers itself.
+
+3 Pins
+======
+
+Every signal pin is placed by the floorplan script on its edge, on a routing
+track, inside the die and touching its edge. West and east pins are
+0.240 x 0.024 um on M4, north and south pins 0.024 x 0.240 um on M5. The
+pins of each edge are listed below, with their span along the edge from
+the die's south-west corner, as read from the LEF abstract of run
+handoff_1.
+
+===== ===== ============================================================ ==== ==================
+Edge  Layer Ports                                                        Pins Span (um)
+===== ===== ============================================================ ==== ==================
+West  M4    ``query_data[255:0]``, ``query_valid``, ``query_ready``      258  y 6.92 to 112.43
+North M5    ``stream_data[127:0]``, ``stream_valid``, ``stream_ready``   130  x 6.20 to 157.50
+North M5    ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``  22   x 169.31 to 219.95
+East  M4    ``fetch_data[31:0]``, ``fetch_valid``, ``fetch_credit[7:0]`` 41   y 63.66 to 102.68
+South M5    ``scan_in[k]`` and ``scan_out[k]`` under chain k's strip     32   x 9.37 to 225.95
+South M5    ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``     4    x 118.28 to 120.54
+===== ===== ============================================================ ==== ==================
+
+The stream pins lie over the SRAM macros, which stand against the north
+core edge, and the query pins below the codebook macros in the west. The
+supply pins are given in section 8.
+
+4 Clocks
+========
+
+The clocks are listed below. They are asynchronous to each other in both
+modes.
+
+============ ===== ============= ============= ===================================
+Clock        Edge  Period, func  Period, shift Tree
+============ ===== ============= ============= ===================================
+``core_clk`` south 889 ps        10 ns         Balanced tree from the south centre
+``ring_clk`` north 10 ns         10 ns         Small tree from the north edge
+============ ===== ============= ============= ===================================
+
+The port budgets are counted from the mean clock arrival at the block's
+registers, not from its clock pin. The chip must therefore take the mean
+insertion delay as the clock pin's latency when it balances its own tree to
+the block, as it would for a macro clock pin.
+
+``make clock-insertion`` runs ``scripts/clock_insertion.tcl`` at SS, TT and
+FF, one corner a session, on the final layout with its SPEF and the
+functional constraints. Each arrival is taken midway between the early and
+the late arrival with the constraints' 5% derates, and the SRAM macros'
+clock pins are left out. The port registers are those on the paths of the
+functional ports, and their offset is the largest distance of one of them
+from its clock's mean. The figures of run handoff_1, on signoff_6's
+detailed-route database, are given below.
+
+======= ============ ========= ======== ========= ======== ============== ===========
+Corner  Clock        Registers Min (ps) Mean (ps) Max (ps) Port registers Port offset
+======= ============ ========= ======== ========= ======== ============== ===========
+SS      ``core_clk`` 17,959    386.5    415.2     442.5    427            +26.3 ps
+SS      ``ring_clk`` 548       228.0    236.3     257.4    20             +21.1 ps
+TT      ``core_clk`` 17,959    286.4    303.3     329.5    427            +26.3 ps
+TT      ``ring_clk`` 548       164.6    171.8     185.7    20             +13.9 ps
+FF      ``core_clk`` 17,959    226.2    239.6     266.3    427            +26.7 ps
+FF      ``ring_clk`` 548       128.6    135.1     145.4    20             +10.3 ps
+======= ============ ========= ======== ========= ======== ============== ===========
+
+Every port register lies within the specification's 30 ps of its clock's
+mean at each corner. The mean insertion delay of ``core_clk`` is about half
+of the period at SS. A chip tree balanced to the clock pin alone would add
+415 ps to every input path and take them from every output path, which is
+more than any output budget leaves.
+
+5 Port budgets
+==============
+
+Each budget is the external delay given to the chip, counted from the mean
+clock arrival at the port register. The time left inside is derived in the
+TORNE-SAS specification, sections 8.1 and 10.1. Every hold budget is zero,
+so an input may change from the mean clock arrival on, and an output can
+change from that time on.
+
+============================================= ============ ========== ===================================
+Ports                                         Clock        Outside    Inside
+============================================= ============ ========== ===================================
+``query_data``, ``query_valid``,              ``core_clk`` 356 ps     533 ps
+``query_ready``
+``stream_data``, ``stream_valid``,            ``core_clk`` 445 ps     444 ps
+``stream_ready``
+``fetch_data``, ``fetch_valid``,              ``core_clk`` 400 ps     489 ps
+``fetch_credit``
+``ring_in_*``, ``ring_out_*``                 ``ring_clk`` 5 ns       5 ns
+``scan_in[14:0]``, ``scan_out[14:0]``, func   ``core_clk`` 444 ps     445 ps
+``scan_in[14:0]``, ``scan_out[14:0]``, shift  ``core_clk`` 5 ns       5 ns
+``scan_in[15]``, ``scan_out[15]``             ``ring_clk`` 5 ns       5 ns
+``core_rst_n``, ``ring_rst_n``                none                    889 ps wire to the synchronizer
+============================================= ============ ========== ===================================
+
+Inputs are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs with a load of
+5 fF. A stronger driver or a lighter load leaves more time, and a longer wire
+on the chip must come out of the outside share. The slack that the block
+keeps inside each budget is given by the flat columns of the read-back
+table in section 2.2. In run handoff_1 the worst scan input of chains 0 to
+14 missed hold in func mode by 0.9 ps at SS and 0.4 ps at FF, before the
+ECO.
+
+6 Resets
+========
+
+Each domain has its own active-low reset, which may be asserted at any time
+and released without regard to its clock, since it is sampled by two flops
+of its own domain inside the block. The figures below are those of the
+TORNE-SAS specification, section 7.
+
+============== ============ ========================= ==================================
+Reset          Clock        Minimum low time          Wire from the pin
+============== ============ ========================= ==================================
+``core_rst_n`` ``core_clk`` 4 cycles (3.6 ns in func, At most 889 ps to the synchronizer
+                            40 ns in shift)
+``ring_rst_n`` ``ring_clk`` 4 cycles (40 ns)          At most 889 ps to the synchronizer
+============== ============ ========================= ==================================
+
+At power-up both resets must be low with both clocks running, and
+``core_rst_n`` must stay low until ``ring_rst_n`` has been low for at least
+four ``ring_clk`` cycles. Later resets of either domain need no order. The
+KV staging banks must be reset with ``core_rst_n`` on ``core_clk``, because
+the block's credit counters return to four on a core reset. After a core
+reset ``query_ready`` is high at once, and ``stream_ready`` stays low until
+the core holds a configuration again.
+
+7 Configuration ring
+====================
+
+The four instances of a die are daisy-chained on the register ring, with
+``ring_out_data``, ``ring_out_valid`` and ``ring_out_load`` of one instance
+driving ``ring_in_data``, ``ring_in_valid`` and ``ring_in_load`` of the next.
+Instance 0 takes the host's ring, and the last instance's ring outputs are
+not needed by any instance. Each instance holds 22 bytes, so the host sends
+88 bytes, those of instance 3 first and byte 21 of each instance first,
+followed by a load on the last byte's beat or later. Each instance passes
+every byte and the load on through two flops.
+
+A load reaches instance i two ``ring_clk`` cycles after instance i-1, and
+each instance's core holds the new configuration at most 10 ``ring_clk``
+cycles after its own port samples the load (TORNE-SAS specification,
+section 6.1). A host that wants a configuration to apply to a frame of
+every instance holds that frame's first beat until 16 ``ring_clk`` cycles
+(160 ns) after instance 0 has sampled the load.
+
+Between two instances the ring output's and the ring input's budgets are
+each half of the 10 ns period, so a direct connection on the die needs no
+retiming. Both hold budgets are zero, so the next instance's mean
+``ring_clk`` arrival may be later than the previous one's by at most the
+two hold slacks plus the wire's minimum delay. In run handoff_1 the hold
+slacks at FF were 59.8 ps at ``ring_out_*`` and 8.8 ps at ``ring_in_*``,
+which allows 68.6 ps of ``ring_clk`` skew between neighbours before the
+wire is counted.
+
+8 Power
+=======
+
+``VDD`` and ``VSS`` are pins on M9 straps that run north to south over the
+block, 1.6 um wide with a pitch of 21.6 um for each net, VDD and VSS
+alternating from a VDD strap centred 5.4 um inside the core's west edge.
+The LEF abstract of run handoff_1 holds 11 VDD and 10 VSS straps, each from
+y = 2.69 um to 164.17 um. The grid from M1 to M9 is described in the
+TORNE-SAS specification, section 9.4, and the chip's grid connects to the M9
+straps only.
+
+The block's static IR drop is held within 2% on each rail, measured from its
+M9 pins with 3.0 mW on each 256x128 macro and 1.5 mW on each 128x64 macro.
+The drop of the chip's grid up to those pins adds to the block's own, so the
+limit of each rail is shared between the chip and the block.
+
+The power of one instance on the bench's workload at TT, with the activity of
+three KV groups at full context, was 81.0 mW in run signoff_4, with 1,162.28 uW
+of leakage after its Vt recovery. A die with four instances at full load
+therefore draws about 324 mW from the blocks.
+
+9 Scan
+======
+
+The block holds 16 scan chains of ``SDFH`` flops, stitched by location. Chains
+0 to 14 shift on ``core_clk`` and chain 15 on ``ring_clk``, so no chain
+crosses clocks, and every clock gate is open while ``scan_en`` is high. In
+shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at 10
+ns, and in func mode both are tied low. Each chain enters and leaves through
+a buffer of its own next to its pins on the south edge. The chain lengths of
+run signoff_6's stitching are listed below.
+
+========= ============ ========== ==================================
+Chains    Clock        Flops      Pins (south edge, west to east)
+========= ============ ========== ==================================
+0 to 14   ``core_clk`` 1,197 to   ``scan_in[k]``, ``scan_out[k]`` under
+                       1,199 each chain k's fifteenth of the core
+15        ``ring_clk`` 548        At the east end of the south edge
+========= ============ ========== ==================================
+
+The 16 chains hold 18,507 flops, so a full load takes 1,199 shifts, which is
+12.0 us at 10 ns. The scan shift simulation of the stitched netlist is
+described in Scan shift simulation runs, section 1.
+
+10 Routing layers
+=================
+
+The block owns every routing layer over its outline. Its signals and clocks
+are routed on M2 to M7, with clocks on M4 to M7, and its supply grid takes
+M1, M2 and M5 to M9. The LEF abstract therefore carries an obstruction over
+the whole block on each layer from M1 to M9, and the chip routes around the
+block and reaches its pins from outside the outline, on M4 at the west and
+east edges and on M5 at the north and south edges.
+
+11 SRAM macros and typical-only timing
+======================================
+
+Both SRAM macros, ``fakeram7_128x64`` and ``fakeram_256x128``, have a
+typical Liberty view only, which the block uses at every corner with a 10%
+derate in its own constraints. Every timing figure that rests on a path
+through a macro is therefore an estimate. No port path passes through a
+macro, since every data port enters or leaves through a flop of its own, but
+the slow and fast Liberty views of the block were made from the same
+typical macro model. The kit also holds no layout of either macro, so their
+cells are empty in the GDS, and the chip's DRC and LVS cannot cover them
+until the memories' own layouts are merged.
+
+12 Open items
+=============
+
+The items below stand open for integration.
+
+* The block is not signed off. The last verdict is that of run signoff_4,
+  and the release run signoff_6 had not finished when these notes were
+  written, so the views have been built and read back only on signoff_6's
+  detailed-route database.
+* The block's static IR drop on the final layout of signoff_6 and the
+  shares of the 2% limit between the chip and the block are still to be
+  set.
+* The Liberty views are optimistic at the inputs and for hold at the
+  outputs (section 2.2), so boundary timing must be signed off flat.
+* In shift mode only 1,541 of the 18,507 flop scan inputs are constrained
+  endpoints, the scan inputs of chains 1 to 15 reach none, and the
+  read-back fails on ``scan_in[15]``. The likely cause is the clock gates'
+  test enable held at 1 (section 2.2), which has not been confirmed.
+* The worst scan input of chains 0 to 14 missed hold in func mode by
+  0.9 ps at SS on the detailed-route database of signoff_6, before its ECO.
+* The GDS holds empty cells for the SRAM macros.

@@ -1,0 +1,111 @@
+# =============================================================================
+# handoff.mk  -  Hand-off views of the final layout
+# =============================================================================
+
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_LIBS  := $(foreach corner,slow typical fast,$(HANDOFF)/torne_sas_$(corner).lib)
+HANDOFF_SDCS  := $(foreach mode,func shift,$(HANDOFF)/torne_sas_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF)/torne_sas.gds $(HANDOFF)/torne_sas.lef $(HANDOFF)/torne_sas.v \
+                 $(HANDOFF)/torne_sas.spef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+READBACK      := scripts/handoff/readback.sh scripts/handoff/readback.tcl \
+                 scripts/handoff/top_netlist.tcl scripts/handoff/readback_table.tcl
+
+.PHONY: handoff handoff-check handoff-check-fails handoff-sdc-fails clock-insertion
+
+handoff: $(HANDOFF_VIEWS)
+
+# =============================================================================
+# Views
+# =============================================================================
+
+$(HANDOFF)/torne_sas.gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/torne_sas.lef: $(BUILD)/final.lef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/torne_sas.spef: $(BUILD)/final.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/torne_sas_%.lib: $(BUILD)/torne_sas_%.lib
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# finish.tcl writes the netlist, without fillers and taps, with the database
+$(HANDOFF)/torne_sas.v: $(BUILD)/final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.v $@
+
+# Each mode's constraints as the timer holds them on the final layout, so the
+# port delays are plain numbers from the register nearest the mean clock
+# arrival. The file is kept only when it holds plain SDC commands alone.
+$(HANDOFF)/torne_sas_%.sdc: $(BUILD)/final.spef constraints/%.sdc $(COMMON) \
+                            scripts/handoff/write_sdc.tcl scripts/handoff/check_sdc.tcl
+	@mkdir -p $(LOGS)
+	MODE=$* $(OPENROAD) scripts/handoff/write_sdc.tcl 2>&1 | tee $(LOGS)/handoff_sdc_$*.log
+	tclsh scripts/handoff/check_sdc.tcl $@.new
+	mv $@.new $@
+
+# =============================================================================
+# Checks of the views
+# =============================================================================
+
+# Port timing of the LEF and Liberty views in an empty top against the flat
+# layout, each corner and mode in sessions of its own
+$(REPORTS)/readback/table.txt: $(HANDOFF_VIEWS) $(READBACK) $(COMMON) constraints/func.sdc constraints/shift.sdc
+	OPENROAD="$(OPENROAD)" scripts/handoff/readback.sh $(BUILD)
+
+handoff-check: $(REPORTS)/readback/table.txt
+
+# The read-back must fail on a Liberty view that has lost a port. A copy of
+# the slow view with query_valid renamed is read against the flat session's
+# result of make handoff-check.
+READBACK_FAULT := $(BUILD)/readback_fault
+
+handoff-check-fails: $(HANDOFF_VIEWS)
+	@test -f $(REPORTS)/readback/flat_func_slow.txt || { echo "handoff-check-fails: no flat result, run make handoff-check first"; exit 1; }
+	rm -rf $(READBACK_FAULT)
+	mkdir -p $(READBACK_FAULT)/handoff $(READBACK_FAULT)/reports/readback
+	cp $(HANDOFF)/torne_sas.lef $(HANDOFF)/torne_sas_func.sdc $(READBACK_FAULT)/handoff/
+	sed 's/pin("query_valid")/pin("query_enable")/' $(HANDOFF)/torne_sas_slow.lib > $(READBACK_FAULT)/handoff/torne_sas_slow.lib
+	cp $(REPORTS)/readback/torne_sas_readback.v $(REPORTS)/readback/flat_func_slow.txt $(READBACK_FAULT)/reports/readback/
+	env BUILD_DIR=$(READBACK_FAULT) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SESSION=liberty CORNER=slow MODE=func \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff/readback.tcl > $(READBACK_FAULT)/liberty.log 2>&1
+	if tclsh scripts/handoff/readback_table.tcl $(READBACK_FAULT)/reports/readback > $(READBACK_FAULT)/table.txt; then \
+	    echo "readback passed a Liberty view without query_valid"; exit 1; fi
+	grep -E 'query_enable|query_valid' $(READBACK_FAULT)/table.txt
+
+# The SDC check must fail on a sourced file, a variable, a computed delay and
+# an empty file, each made from the written functional constraints
+SDC_FAULTS := $(BUILD)/sdc_faults
+
+handoff-sdc-fails: $(HANDOFF)/torne_sas_func.sdc
+	@mkdir -p $(SDC_FAULTS)
+	{ echo 'source constraints_common.tcl'; cat $<; } > $(SDC_FAULTS)/sourced.sdc
+	sed '0,/^set_input_delay [0-9.]* /s//set_input_delay $$query_budget /' $< > $(SDC_FAULTS)/variable.sdc
+	sed '0,/^set_input_delay [0-9.]* /s//set_input_delay [expr {$$::env(QUERY_BUDGET)}] /' $< > $(SDC_FAULTS)/computed.sdc
+	: > $(SDC_FAULTS)/empty.sdc
+	for fault in sourced variable computed empty; do \
+	    if tclsh scripts/handoff/check_sdc.tcl $(SDC_FAULTS)/$$fault.sdc; then \
+	        echo "check_sdc passed the $$fault case"; exit 1; \
+	    fi; \
+	done
+	@echo "handoff-sdc-fails: every broken SDC failed the check"
+
+# =============================================================================
+# Clock insertion delay
+# =============================================================================
+
+$(REPORTS)/clock_insertion.txt: $(BUILD)/final.spef scripts/clock_insertion.tcl $(COMMON) constraints/func.sdc
+	@mkdir -p $(LOGS) $(REPORTS)
+	for corner in slow typical fast; do \
+	    CORNER=$$corner $(OPENROAD) scripts/clock_insertion.tcl 2>&1 | tee $(LOGS)/clock_insertion_$$corner.log || exit 1; \
+	done
+	{ head -n 1 $(REPORTS)/clock_insertion_slow.txt; \
+	  for corner in slow typical fast; do tail -n +2 $(REPORTS)/clock_insertion_$$corner.txt; done; } > $@
+	cat $@
+
+clock-insertion: $(REPORTS)/clock_insertion.txt
