@@ -124,11 +124,12 @@ are made from the functional constraints only, time it. Probes of the same
 database at SS found that only ``scan_in[0]`` reaches a constrained endpoint
 in shift mode, and that 1,541 of the 18,507 scan inputs (``SI``) of the
 flops are constrained endpoints in shift mode, against all of them in func
-mode. Most shift paths are therefore not timed by OpenSTA in shift mode. The
-likely cause, not yet confirmed on this database, is that shift mode holds
-the clock gates' test enable at 1, and OpenSTA then passes no rising edge
-through an ICG cell, so every register behind a clock gate is left
-unclocked. The sign-off command times such registers itself.
+mode. Most shift paths are therefore not timed by OpenSTA in shift mode.
+The cause is the one that the flow's constraint check allows for: in shift
+mode ``scan_en`` holds every clock gate open, OpenSTA then passes no edge
+through an ICG cell, and every register behind a gate is left unclocked
+(29,413 endpoints in the check of run ci_13). The sign-off command times
+such registers itself. The read-back does not yet set them aside.
 
 3 Pins
 ======
@@ -367,8 +368,8 @@ The items below stand open for integration.
   outputs (section 2.2), so boundary timing must be signed off flat.
 * In shift mode only 1,541 of the 18,507 flop scan inputs are constrained
   endpoints, the scan inputs of chains 1 to 15 reach none, and the
-  read-back fails on ``scan_in[15]``. The likely cause is the clock gates'
-  test enable held at 1 (section 2.2), which has not been confirmed.
+  read-back fails on ``scan_in[15]``, because OpenSTA passes no edge
+  through a clock gate held open (section 2.2).
 * The worst scan input of chains 0 to 14 missed hold in func mode by
   0.9 ps at SS on the detailed-route database of signoff_6, before its ECO.
 * The GDS holds empty cells for the SRAM macros.

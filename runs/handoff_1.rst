@@ -48,11 +48,12 @@ integration notes therefore have boundary timing signed off flat.
 
 - ``handoff-check`` fails in shift mode. Probes at SS found 1,541 of the
   18,507 flops' scan inputs constrained in shift mode, and only
-  ``scan_in[0]`` reaching a constrained endpoint. The likely cause, not
-  confirmed, is that shift mode holds the clock gates' test enable at 1,
-  through which OpenSTA passes no rising edge. The flow's own shift-mode
-  reports are affected in the same way; the sign-off command times those
-  registers itself.
+  ``scan_in[0]`` reaching a constrained endpoint. The cause is the one
+  that the flow's constraint check already allows for: in shift mode
+  ``scan_en`` holds every clock gate open, and OpenSTA passes no edge
+  through it, so the registers behind a gate are untimed there. The
+  sign-off command times those registers itself. The read-back does not
+  yet set them aside as that check does.
 - The worst scan input of chains 0 to 14 missed hold in func mode by 0.9 ps
   at SS and 0.4 ps at FF on this database, before the ECO.
 - No target was run on a final layout. The fault cases of the SDC check and
