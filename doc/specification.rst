@@ -709,7 +709,10 @@ Stage                Setup        Hold        Reason
 Legal placement      10 ps        none        Ideal clocks; the tree and the routes still to come
 Clock tree           5 ps         0 ps        Placement estimates
 Global route         0 ps         12 ps       Extracted routes came out 2.1 to 10.0 ps better in setup
-                                              and 7.4 to 11.8 ps worse in hold (signoff_1, 2 and 4)
+                                              and 7.4 to 11.8 ps worse in hold (signoff_1, 2 and 4);
+                                              slew repaired with 20% and capacitance with 10% of
+                                              margin, after 61 slew pins on signoff_5's extraction
+                                              (none on signoff_6's)
 ECO round            2 ps         2 ps        Extracted wires; slew repaired with 10% of margin
 ==================== ============ =========== ======================================================
 
