@@ -68,7 +68,29 @@ were removed by a short script that does what f2078a0's attempt 2 does on a
 stop; ``flow/eco_route.tcl`` then ran attempt 3 by hand with the same
 environment as the make.
 
-3. State at this record
+3. Guided route and round 2
+===========================
+
+Attempt 3 routed the block along the kept guides in 78 minutes (34.1 GB),
+its violation counts close to the detailed route's at every iteration, and
+ended with none. The second round then found nothing to repair on the new
+extraction, so the database before the Vt recovery closes on the flow's own
+timing:
+
+.. code-block:: text
+
+   ECO round 1: detailed route attempt 3 ended
+   12_eco_1 attempt 3: 4671.81 s elapsed, 34138112 kB
+   ECO round 2: extracted wires of 12_eco_1, setup WNS 4.2 ps, TNS 0.0 ps, hold WNS 1.2 ps, TNS 0.0 ps, slew violations 0, capacitance violations 0
+   ECO round 2: nothing to repair, the routed database is kept as it is
+
+Against the detailed route's extraction, the guided route gained 1.5 ps of
+setup, and the two hold buffers took hold from -9.3 to +1.2 ps. Unlike
+signoff_4's re-route, which lost 86 ps after a new global route, this one
+kept the route stage's guides, and its slack stayed within the detailed
+route's.
+
+4. State at this record
 =======================
 
 At 03:10 the guided route of attempt 3 had passed its third iteration with
