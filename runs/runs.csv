@@ -42,4 +42,4 @@ cts_5,clock tree,8,,,77,,225.56 x 161.46,,,,,not run,not run,as cts_4 for regist
 cts_6,clock tree,8,,,77,,225.56 x 161.46,,,,,not run,not run,as cts_5 with a BUFx4 of their own from that net per net: 50 registers behind three buffers; within 105.6 ps at SS; not kept
 handoff_1,hand-off views on a detailed route,8,,,77,,225.56 x 161.46,,,,,,,make handoff handoff-check clock-insertion with THREADS=4 on signoff_6's detailed-route database copied in as the final stage (before its ECO): 9 views; SDC check and its fault cases pass; read-back fails in shift mode on scan_in[15] (OpenSTA leaves most shift paths untimed); core_clk insertion 415.2/303.3/239.6 ps at SS/TT/FF; port registers within 26.7 ps
 ci_13,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 1be23dd with THREADS=4 beside the release run signoff_6 (ECO route on 8 threads): .ci/run passed in 1370 s
-signoff_6,release (ECO route along the guides),8,,,77,,225.56 x 161.46,,2.7,0.0,-9.3,0,0 (route),make signoff from a clean clone of f7e2ea9: slew and capacitance margins at global route (427 buffers; no slew pin on the route's extraction); detailed route 76 min 0 violations with +2.7/-9.3 ps on its extraction; ECO round 1 (2 hold buffers 4 nets) stopped on DRT-1231 in two attempts over old wires (45 and 44 min); third attempt along the kept guides run by hand at f2078a0; no verdict at the time of the record
+signoff_6,release,8,102886,18507,77,15669,225.56 x 161.46,62.83,2.1,0.0,1.2,0,0,make signoff from a clean clone of f7e2ea9 (ECO attempt 3 along the guides by hand at f2078a0): SIGNOFF FAIL on the static VDD drop alone (2.0094% against 2%); setup +2.09 ps at SS and hold +1.16 ps at FF by the command; no slew or capacitance pin; Vt SLVT 1.7% RVT 72.2%; TT leakage 1306.65 -> 1127.84 uW; own scan_shift failed on a zero-delay race in its simulation (passes with 10 ps clock-to-output since the fix); other own scripts pass

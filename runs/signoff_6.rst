@@ -6,7 +6,7 @@ signoff_6  -  Release run with margins at global route
 ======
 
 ``make signoff THREADS=8`` ran in a clean clone of commit f7e2ea9 with an
-empty build folder from 21:55. Against signoff_5 it brings:
+empty build folder from 21:55 to 03:44. Against signoff_5 it brings:
 
 - slew repaired at global route with 20% margin and capacitance with 10%
   (cc8f667), for signoff_5's 61 slew pins on its extracted route,
@@ -24,6 +24,12 @@ Global route                47 min      no overflow, 872,936 um; 215 slew and 5
                                         nets; 4,233 hold buffers; setup -8.1 ps, hold
                                         +10.2 ps on the global routes' estimates
 Detailed route              76 min      0 violations; 34.2 GB peak
+ECO round 1                 45 + 44 +   two attempts over old wires stopped on
+                            78 min      DRT-1231; the third, along the guides, ended
+                                        with 0 violations (section 2 and 3)
+ECO round 2                 2 min       nothing to repair
+Vt recovery                 8 min       mix met; TT leakage -13.7%
+Fill, views, checks         33 min      verdict below
 ==========================  ==========  ================================================
 
 2. ECO round 1
@@ -90,30 +96,106 @@ signoff_4's re-route, which lost 86 ps after a new global route, this one
 kept the route stage's guides, and its slack stayed within the detailed
 route's.
 
-4. State at this record
-=======================
+4. Vt recovery, fill, views and checks
+======================================
 
-At 03:10 the guided route of attempt 3 had passed its third iteration with
-2,651 violations, against 2,499 at the same point of the detailed route
-(31,176 and 4,049 before it, against 31,246 and 3,999). When it ends, the
-make goes on from the ECO's second round, whose stamps are the only ones
-that changed. No verdict, no Vt recovery and no own script of this run is
-recorded yet. Its figures so far, against signoff_5's:
+The make went on from the ECO's second round at 03:11 and ended at 03:44.
+The Vt recovery took 470 s (runs/vt_recovery.rst: SLVT 16.9% to 1.7%, RVT
+0% to 72.2%, TT leakage 1,306.65 to 1,127.84 uW), and the checks ran side by
+side in 26 minutes.
 
-============================== =================== ===================
-Figure                         signoff_5           signoff_6
-============================== =================== ===================
-Global route, setup / hold     -9.8 / +10.5 ps     -8.1 / +10.2 ps
-(estimates)
-Slew buffers at global route   not counted         427 in 204 nets
-Detailed route, setup / hold   +2.0 / -1.6 ps      +2.7 / -9.3 ps
-(own extraction)
-Slew pins, timer's count       61                  0
-Detailed route time            65 min              76 min
-ECO round 1, cells / nets      103 / 157           2 / 4
-Route attempts over old wires  3, all stopped      2, both stopped
-============================== =================== ===================
+==============================  ======  =========================================
+Step                            Result  Detail
+==============================  ======  =========================================
+signoff run --record            FAIL    27 groups pass; ir fails on VDD alone
+four_state_rtl                  PASS
+four_state_netlist              PASS
+scan_shift                      FAIL    chains 10 and 12 one flop short (below)
+floorplan                       PASS
+utilization_placed              PASS
+utilization_vt_final            PASS
+leakage_final                   PASS
+==============================  ======  =========================================
 
-Not checked in this run so far: the sign-off command, output setup and the
-clock-pin slew on extracted wires, IR drop, DRC, LVS, power, the Vt mix and
-leakage, and every own script.
+The sign-off command's lines for the failing group and the verdict:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1319 s
+           fail drop/VDD: 2.0094 % (at most 2), 14.1 mV at hold19608 (90.207, 162.81)
+   SIGNOFF FAIL torne_sas (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every timing, electrical, clock, DRC, LVS, equivalence, gate-level and
+function check passed. The figures of the final database, from the
+command's report:
+
+==============================  ==================  ==================
+Figure                          signoff_4           signoff_6
+==============================  ==================  ==================
+Setup at SS (func)              -86.3 ps            +2.09 ps
+Hold at FF                      -0.49 ps            +1.16 ps
+Setup at SS (shift)             not read            +679.2 ps
+Port registers from the mean    25.7 ps             27.0 ps
+Clock-pin slew                  43.9 ps             50.8 ps
+Slew and capacitance pins       16 and 1            0 and 0
+Static drop, VDD / VSS          1.86% / 1.69%       2.009% / 1.693%
+Placed cells                    99,934              102,886
+Utilization                     62.31%              62.83%
+Wire length                     718,349 um          692,148 um
+Power on the workload (TT)      81.0 mW             80.9 mW
+==============================  ==================  ==================
+
+4.1 Static drop
+---------------
+
+The drop on VDD rose from 1.86% in signoff_4 to 2.009%, 0.009 points over
+the limit, at a hold buffer at the north edge (x = 90.2 um, y = 162.8 um),
+where the cells run along the macros. The grid is that of the frozen
+floorplan. The block carries 2,952 more cells than in signoff_4, and the
+drop had 0.14 points of margin there. No change to the grid was tried in
+this run, since one means a run from the floorplan. The miss stands in the
+pending list.
+
+4.2 Scan shift
+--------------
+
+The project's scan shift simulation of the final netlist found chains 10
+and 12 one flop short, with the polarity of one flop fewer, while every
+other chain and every bit of the pattern were right:
+
+.. code-block:: text
+
+   scan_shift: chain 10 length  1196 expected  1197 inverted, 0 of 1263 bits wrong
+   scan_shift: ERROR at 60781.0 ns: chain 10: length 1196, chain description says 1197
+   scan_shift: note, chain 10 polarity differs from its count of inverting stages
+
+The kit's cell models switch in zero time, and Icarus drops their specify
+delays. A flop whose clock passes more buffers of the tree than its
+predecessor's therefore samples the predecessor's new value on the same
+edge, and the chain looks one flop shorter. The sign-off command's own
+timing of this netlist gives shift hold +1.16 ps at FF, and its gate-level
+simulation passed. The simulation now gives the flops' outputs 10 ps of
+clock-to-output, less than any real one. Run again on the same final
+netlist, every chain passed (18,507 flops in 16 chains), and the broken case
+of tests/cases still fails:
+
+.. code-block:: text
+
+   scan_shift: chain 10 length  1197 expected  1197 inverted, 0 of 1263 bits wrong
+   scan_shift: chain 12 length  1197 expected  1197 inverted, 0 of 1263 bits wrong
+   scan_shift: 18507 flops in 16 chains, 1263 pattern bits per chain
+   scan_shift: PASS
+   scan shift simulation (tests/cases/scan_chain_broken.v): FAIL
+
+The pass is of the new simulation on signoff_6's netlist, run after the
+release; the release's own step failed and is recorded as such.
+
+5. Not done
+===========
+
+- ``signoff run --release`` was not run, since the verdict is not a pass.
+- The hand-off views were built and read back on the detailed route
+  (handoff_1), not on this final layout.
+- The ECO's route along the guides was run by hand for its third attempt
+  (section 2); a release from a clean checkout takes that path on its own
+  since f2078a0, but has not yet done so.

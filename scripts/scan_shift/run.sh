@@ -100,9 +100,23 @@ rename_cells() {
     sed -E "s/(_ASAP7_75t_)R([^A-Za-z0-9_]|$)/\1$2\2/g" "$1" > "$3" || verdict "FAIL (cannot copy $1)"
 }
 
+# The models' outputs switch in zero time, and Icarus drops their specify
+# delays, so a flop whose clock passes more buffers than its neighbour's
+# took the neighbour's new value in the same edge: signoff_6's final netlist
+# lost one flop of chains 10 and 12 that way, with its polarity. Flop
+# outputs get 10 ps of clock-to-output, less than any real one.
+delay_outputs() {
+    sed -E "s/^(\s*)buf \((QN?), /\1buf #0.01 (\2, /" "$1" > "$2" || verdict "FAIL (cannot copy $1)"
+    [ "$(grep -c 'buf #0.01 (Q' "$2")" -gt 0 ] || verdict "FAIL (no flop output found in $1)"
+}
+
 cells=()
 for group in SEQ AO INVBUF OA SIMPLE; do
     source_file=$(ls $cell_dir/asap7sc7p5t_${group}_RVT_*.v | head -1)
+    if [ $group = SEQ ]; then
+        delay_outputs "$source_file" "$run_dir/SEQ_R.v"
+        source_file=$run_dir/SEQ_R.v
+    fi
     cells+=("$source_file")
     for flavour in L SL; do
         rename_cells "$source_file" $flavour "$run_dir/${group}_$flavour.v"
