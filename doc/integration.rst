@@ -298,11 +298,14 @@ straps only.
 
 The block's static IR drop is held within 2% on each rail, measured from its
 M9 pins with 3.0 mW on each 256x128 macro and 1.5 mW on each 128x64 macro.
-The drop of the chip's grid up to those pins adds to the block's own, so the
-limit of each rail is shared between the chip and the block.
+In run signoff_6 the drop was 2.009% (14.1 mV) on VDD, at the north edge
+in the strip of cells between two code macros, and 1.693% (11.9 mV) on VSS,
+so VDD is over its limit by 0.009 points. The drop of the chip's grid up to
+those pins adds to the block's own, so the limit of each rail is shared
+between the chip and the block.
 
 The power of one instance on the bench's workload at TT, with the activity of
-three KV groups at full context, was 81.0 mW in run signoff_4, with 1,162.28 uW
+three KV groups at full context, was 80.9 mW in run signoff_6, with 1,127.84 uW
 of leakage after its Vt recovery. A die with four instances at full load
 therefore draws about 324 mW from the blocks.
 
@@ -357,13 +360,12 @@ until the memories' own layouts are merged.
 
 The items below stand open for integration.
 
-* The block is not signed off. The last verdict is that of run signoff_4,
-  and the release run signoff_6 had not finished when these notes were
-  written, so the views have been built and read back only on signoff_6's
-  detailed-route database.
-* The block's static IR drop on the final layout of signoff_6 and the
-  shares of the 2% limit between the chip and the block are still to be
-  set.
+* The block is not signed off. Run signoff_6 failed on the static drop of
+  VDD alone (section 8); every other check of the sign-off command passed.
+  The views have been built and read back only on signoff_6's
+  detailed-route database (run handoff_1), not on its final layout.
+* The shares of the 2% drop limit between the chip and the block are still
+  to be set.
 * The Liberty views are optimistic at the inputs and for hold at the
   outputs (section 2.2), so boundary timing must be signed off flat.
 * In shift mode only 1,541 of the 18,507 flop scan inputs are constrained

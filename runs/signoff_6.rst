@@ -150,7 +150,8 @@ Power on the workload (TT)      81.0 mW             80.9 mW
 
 The drop on VDD rose from 1.86% in signoff_4 to 2.009%, 0.009 points over
 the limit, at a hold buffer at the north edge (x = 90.2 um, y = 162.8 um),
-where the cells run along the macros. The grid is that of the frozen
+in the strip of cells between two of the code macros
+(``runs/images/signoff_6_route.png``). The grid is that of the frozen
 floorplan. The block carries 2,952 more cells than in signoff_4, and the
 drop had 0.14 points of margin there. No change to the grid was tried in
 this run, since one means a run from the floorplan. The miss stands in the

@@ -7,51 +7,49 @@ from the query and the KV head's product-quantization codebook, scans up to
 credit-controlled fetch requests to eight KV staging banks. It is hardened flat
 as one ASAP7 macro, `torne_sas`, at 1.125 GHz with eight SRAM macros.
 
-![Routed layout, M2 to M7](runs/images/signoff_4_route.png)
+![Routed layout, M2 to M7](runs/images/signoff_6_route.png)
 
-The picture shows the final layout of run signoff_4 (the last run that
-reached a final layout, in a clean clone of commit 08d491c), drawn from its
-GDS by `scripts/gds_image.py` with M2 to M7 in colour: the eight SRAM macros
-along the north edge (the four code macros tall, the four codebook macros
-in the north-west corner), the standard-cell area below and east of them.
-The picture of run signoff_2 is `runs/images/signoff_2_route.png`, and the
-placed picture by unit of run place_2b is `runs/images/place_2b_units.png`.
+The picture shows the final layout of run signoff_6 (`make signoff` in a
+clean clone of commit f7e2ea9, runs/signoff_6.rst), drawn from its GDS by
+`scripts/gds_image.py` with M2 to M7 in colour: the eight SRAM macros along
+the north edge (the four code macros tall, the four codebook macros in the
+north-west corner), the standard-cell area below and east of them. Earlier
+pictures are in `runs/images` under their runs' names.
 
 ## Targets and results
 
 The table below gives each target of the specification against the latest
 measured figure, with the run and the commit that made it. Timing rests on the
 SRAMs' typical-only views with a 10% derate, so every timing figure that
-touches a macro is an estimate. Run signoff_4 is the last run of `make
-signoff` that reached a verdict (runs/signoff_4.rst). Run signoff_6 is
-`make signoff THREADS=8` in a clean clone of commit f7e2ea9, whose ECO was
-taken on by hand from its third route attempt at f2078a0
-(runs/signoff_6.rst). Its figures below come from its stages up to the
-detailed route; it had not reached a verdict at this commit.
+touches a macro is an estimate. Run signoff_6 is `make signoff THREADS=8` in
+a clean clone of commit f7e2ea9, whose ECO route was taken on by hand from
+its third attempt with the script of f2078a0 (runs/signoff_6.rst); its
+verdict is SIGNOFF FAIL on the static drop of VDD alone. Sign-off figures
+are the command's on its final database.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup, 0.889 ns, 5% OCV | met at SS | Sign-off: -86.3 ps at SS (2,231 endpoints), +119.1 ps at TT, +203.4 ps at FF after a full re-route in the ECO. Detailed route's extraction, LVT and SLVT netlist: +2.7 ps at SS | signoff_4, 08d491c; signoff_6, f7e2ea9 |
-| Output setup | met at SS | Sign-off: -7.3 ps on query_ready. Its gate is now fed from the reset tree's root, within the +2.7 ps above | signoff_4; signoff_6 |
-| Hold | met at every corner | Sign-off: -0.49 ps at FF (2 endpoints), +9.8 ps at TT, +23.0 ps at SS. Detailed route's extraction: -9.3 ps (2 endpoints), before the ECO, whose repair added 2 hold buffers | signoff_4; signoff_6 |
-| Incremental ECO | repairs on the wires that sign-off sees | two rounds on signoff_4's route (setup +0.3 ps, hold -3.5 ps before): setup +3.4 and +3.5 ps, hold +0.3 and +1.8 ps after rounds 1 and 2, with 280 and 23 nets routed again; in signoff_5 and signoff_6 the route over the old wires stopped on DRT-1231 (signoff_6: twice, with 2 changed cells), and signoff_6's third attempt routes the block along the kept guides | eco_1, 4d6c3d1; signoff_5; signoff_6 |
-| Port registers | within 30 ps of the mean arrival at every corner (the command's bar: 44.45 ps) | Sign-off: 25.7 ps at SS, 22.7 at TT, 20.9 at FF. Clock tree of signoff_5 and signoff_6: 37.1 ps on placement estimates (the core reset's flop, no earlier leaf within reach); 26.7 ps on signoff_6's detailed route with its SPEF | signoff_4; signoff_6; handoff_1 |
-| Clock-pin slew | 60 ps at TT | 43.9 ps, no pin over | signoff_4, 08d491c |
-| Slew, capacitance | Liberty's | Sign-off: 16 pins over 0.32 ns at SS, 2 at TT, 2 at FF; 1 pin over 23.04 fF. Detailed route's extraction: none in the timer's count, after the margins at global route (61 slew pins in signoff_5) | signoff_4; signoff_6 |
-| Static IR drop | 2% per rail | VDD 1.86%, VSS 1.69% | signoff_4, 08d491c |
-| DRC | clean | clean on the 82 windows the command drew; routing 0 violations | signoff_4, 08d491c |
-| LVS, equivalence, gate simulation | clean | pass | signoff_4, 08d491c |
-| Throughput | 512 cycles per head at most | 512 | signoff_4 (bench `test=workload`) |
+| Setup, 0.889 ns, 5% OCV | met at SS | Sign-off: +2.09 ps at SS, +104.3 ps at TT, +160.1 ps at FF in func; +679.2 ps at SS in shift (signoff_4: -86.3 ps after a full re-route with a new global route) | signoff_6, f7e2ea9 |
+| Output setup | met at SS | Sign-off: met, within the +2.09 ps above (signoff_4: -7.3 ps on query_ready, whose gate is now fed from the reset tree's root) | signoff_6 |
+| Hold | met at every corner | Sign-off: +1.16 ps at FF, +6.58 ps at TT, +10.69 ps at SS, in both modes | signoff_6 |
+| Timing ECO | repairs on the wires that sign-off sees | signoff_6: round 1 added 2 hold buffers on the detailed route's extraction (+2.7 / -9.3 ps); two route attempts over the old wires stopped on DRT-1231, the third routed along the kept guides (+4.2 / +1.2 ps on its extraction), and round 2 had nothing to repair. eco_1: two incremental rounds on signoff_4's route without a stop | signoff_6, f7e2ea9 / f2078a0; eco_1, 4d6c3d1 |
+| Port registers | within 30 ps of the mean arrival at every corner (the command's bar: 44.45 ps) | Sign-off: 27.0 ps. The clock tree's placement estimate was 37.1 ps (the core reset's flop) | signoff_6 |
+| Clock-pin slew | 60 ps at TT | 50.8 ps, no pin over | signoff_6 |
+| Slew, capacitance | Liberty's | Sign-off: no pin over, after the margins at global route (signoff_4: 16 slew pins and 1 capacitance pin) | signoff_6 |
+| Static IR drop | 2% per rail | VDD 2.009% (14.1 mV, north edge between two code macros): FAIL; VSS 1.693% | signoff_6 |
+| DRC | clean | clean; routing 0 violations | signoff_6 |
+| LVS, equivalence, gate simulation | clean | pass | signoff_6 |
+| Throughput | 512 cycles per head at most | 512 | signoff_6 (bench `test=workload`) |
 | Score latency | 5 cycles at most | 3 cycles, held by an assertion | every bench run |
-| Cells | about 50,000 (first estimate); 100,000 planned at 8 lanes | 92,077 synthesized and 102,525 after global route (signoff_5, 13173f0); 99,934 final in signoff_4 | signoff_5; signoff_4 |
-| Utilization at start | 56% | 55.84% before repair, 62.31% final | signoff_4, 08d491c |
-| Outline | 1.4 to 1, die area at most 38,728 um2 | die 232.85 x 166.32 um (1.400, 38,727 um2), core 225.56 x 161.46 um | frozen at 3b04280; signoff_5 |
+| Cells | about 50,000 (first estimate); 100,000 planned at 8 lanes | 92,077 synthesized, 102,886 placed in the final layout | signoff_6 |
+| Utilization at start | 56% | 55.84% before repair (signoff_4), 62.83% final | signoff_6 |
+| Outline | 1.4 to 1, die area at most 38,728 um2 | die 232.85 x 166.32 um (1.400, 38,727 um2), core 225.56 x 161.46 um | frozen at 3b04280; signoff_6 |
 | Global route overflow | none | none | signoff_6, f7e2ea9 |
-| Closure on LVT and SLVT | no RVT before the Vt recovery | synthesis 75.3% LVT, 24.7% SLVT, no RVT | groute_8, signoff_5 |
-| Vt mix | SLVT at most 28%, RVT at least 32% | SLVT 6.3%, RVT 69.1%, LVT 24.6% after the Vt recovery of signoff_4 (whose netlist held RVT before it) | signoff_4, 08d491c |
-| Leakage at TT | reported before and after the Vt recovery | 1,301.26 uW before, 1,162.28 uW after | signoff_4, 08d491c |
-| Power | (no limit) | 81.0 mW on the workload at TT | signoff_4, 08d491c |
-| Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_4, 08d491c; ci_11, 13173f0 |
+| Closure on LVT and SLVT | no RVT before the Vt recovery | ECO database: 83.1% LVT, 16.9% SLVT, no RVT; the command's timing groups pass on it | signoff_6 |
+| Vt mix | SLVT at most 28%, RVT at least 32% | SLVT 1.7%, RVT 72.2%, LVT 26.1% after the Vt recovery | signoff_6 |
+| Leakage at TT | reported before and after the Vt recovery | 1,306.65 uW before, 1,127.84 uW after | signoff_6 |
+| Power | (no limit) | 80.9 mW on the workload at TT | signoff_6 |
+| Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_6; ci_13, 1be23dd |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20); the three survivors are taken by proofs that pass | runs/mutants.rst, 945d75a; ad08508 |
 | Hand-off views | every view from `make handoff`, read back | 9 views built and read back on signoff_6's detailed route; the read-back fails in shift mode (OpenSTA passes no edge through a clock gate held open) | handoff_1, 1be23dd |
 
@@ -61,50 +59,52 @@ RTL is frozen at commit 3b04280: after it, an RTL change needs a reason from
 a report, a review or a failing test. The outline frozen with it is set by
 the floorplan script as it stands.
 
-The design is not signed off. The last sign-off verdict is that of run
-signoff_4 (SIGNOFF FAIL on setup, output setup, hold, slew and
-capacitance, runs/signoff_4.rst). Run signoff_5 stopped in its ECO route,
-and run signoff_6 had not reached a verdict at this commit: its ECO's route
-over the old wires stopped twice on DRT-1231, and its third attempt routes
-the block along the kept guides (runs/signoff_6.rst).
+The design is not signed off. Run signoff_6 ended in SIGNOFF FAIL on one
+item alone, the static drop of VDD at 2.009% against 2%; every timing,
+electrical, clock, DRC, LVS, equivalence, gate-level and function check
+passed (runs/signoff_6.rst). The drop stands in `signoff/pending`, so the
+command's verdict on this commit's configuration is SIGNOFF OPEN at best.
 
 Closed: the specification, interface and design review, the reference
 model, the RTL, the testbench with coverage and mutants (the three
 surviving mutants are taken by proofs that pass, runs/mutants.rst), the
 constraints of both modes, a flow from synthesis to GDS, LEF, SPEF and
 Liberty views at SS, TT and FF, `make handoff` with its own checks and the
-integration notes (doc/integration.rst), and the Vt recovery with its TT
-leakage figures. The block is synthesized and repaired on LVT and SLVT
-alone before the Vt recovery (groute_8, signoff_5, signoff_6). Slew and
-capacitance are repaired at global route with a margin, and signoff_6's
-detailed route had none of either on its extraction.
+integration notes (doc/integration.rst), and the Vt recovery
+(runs/vt_recovery.rst). The block closes on LVT and SLVT before the Vt
+recovery: the command's timing groups pass on the ECO's database, and the
+recovery then meets the Vt mix and lowers TT leakage by 13.7% while the
+final database still passes. Setup, output setup, hold, slew and
+capacitance, signoff_4's misses, are closed.
 
-Open (the timing and electrical misses stand in `signoff/pending` with
-their figures):
+Open:
 
+- Static drop on VDD: 2.009% in signoff_6 (1.86% in signoff_4, with 2,952
+  fewer cells), at the north edge in the strip of cells between two code
+  macros. No change to the grid has been tried; one means a run from the
+  floorplan.
 - The ECO's detailed route over the old wires stops on DRT-1231 on the scan
   pins (SE, SI) of untouched flops in its later passes: in signoff_2, three
   times in signoff_5 and twice in signoff_6, where only two cells and four
-  nets had changed and the first pass already found 877 violations on a
-  database that its detailed route had left with none. The stops come from
-  routing again over old wires, not from the changes. Since f2078a0 the
-  third attempt routes the whole block along the kept guides; whether that
-  keeps the detailed route's slack is what signoff_6 is to show.
-- Setup, output setup, hold, slew and capacitance: signoff_4's sign-off
-  misses stand until a run reaches a verdict. signoff_6's detailed route
-  gave setup +2.7 ps and hold -9.3 ps (2 endpoints) on its extraction, with
-  no slew or capacitance pin, before its ECO.
-- The port registers' spread was 37.1 ps in the clock trees of signoff_5
-  and signoff_6 on placement estimates (the core reset's synchronizer flop),
-  over the specification's 30 ps; three ways of lifting late registers up
-  the tree spread them further (runs/cts_4.rst). On signoff_6's detailed
-  route with its SPEF the spread was 26.7 ps (handoff_1).
-- The Vt recovery has not yet run on an LVT and SLVT netlist to the end, so
-  its "before" counts with no RVT are not yet recorded.
+  nets had changed. The stops come from routing again over old wires, not
+  from the changes. Since f2078a0 the third attempt routes the block along
+  the kept guides, which in signoff_6 kept the slack (+4.2 / +1.2 ps) but
+  took 78 minutes; in signoff_6 that attempt was started by hand, and a
+  clean run has not yet taken the path on its own.
+- The release's own scan shift simulation failed on a zero-delay race in
+  the cell models (chains 10 and 12 one flop short). With 10 ps of
+  clock-to-output on the flops it passes on the same netlist; a clean
+  `make signoff` with the fixed simulation has not yet run.
+- The port registers' spread is 37.1 ps in the clock tree's placement
+  estimate, over the specification's 30 ps, and 27.0 ps at sign-off; three
+  ways of lifting late registers up the tree spread them further
+  (runs/cts_4.rst).
 - The read-back of the hand-off views fails in shift mode, where OpenSTA
   leaves the registers behind the open clock gates unclocked, and the
   Liberty views are optimistic at the inputs (up to 53.4 ps), so boundary
-  timing is to be signed off flat (handoff_1).
+  timing is to be signed off flat (handoff_1). The views have not yet been
+  read back on a final layout.
+- Release 1.0 has not been made.
 
 The timing of this block is its own flat timing, since there is one level.
 
