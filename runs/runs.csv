@@ -43,3 +43,4 @@ cts_6,clock tree,8,,,77,,225.56 x 161.46,,,,,not run,not run,as cts_5 with a BUF
 handoff_1,hand-off views on a detailed route,8,,,77,,225.56 x 161.46,,,,,,,make handoff handoff-check clock-insertion with THREADS=4 on signoff_6's detailed-route database copied in as the final stage (before its ECO): 9 views; SDC check and its fault cases pass; read-back fails in shift mode on scan_in[15] (OpenSTA leaves most shift paths untimed); core_clk insertion 415.2/303.3/239.6 ps at SS/TT/FF; port registers within 26.7 ps
 ci_13,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 1be23dd with THREADS=4 beside the release run signoff_6 (ECO route on 8 threads): .ci/run passed in 1370 s
 signoff_6,release,8,102886,18507,77,15669,225.56 x 161.46,62.83,2.1,0.0,1.2,0,0,make signoff from a clean clone of f7e2ea9 (ECO attempt 3 along the guides by hand at f2078a0): SIGNOFF FAIL on the static VDD drop alone (2.0094% against 2%); setup +2.09 ps at SS and hold +1.16 ps at FF by the command; no slew or capacitance pin; Vt SLVT 1.7% RVT 72.2%; TT leakage 1306.65 -> 1127.84 uW; own scan_shift failed on a zero-delay race in its simulation (passes with 10 ps clock-to-output since the fix); other own scripts pass
+ci_14,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 6c109bf (pending list emptied) with THREADS=4 beside the release run's sign-off checks: .ci/run passed in 1625 s

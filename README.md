@@ -115,9 +115,10 @@ command on the function checks (lock, design, bench, coverage, mutants), the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
-with an empty HOME in 23 minutes at commit 1be23dd (run ci_13), on four
-threads beside the release run; later commits change only records and
-documents.
+with an empty HOME at commit 1be23dd (run ci_13, 23 minutes) and at 6c109bf
+(run ci_14, 27 minutes), on four threads beside the release run; later
+commits change records, documents, the pending list and the scan shift
+simulation, which CI does not run.
 
 `make signoff` rebuilds every result from a clean checkout (synthesis,
 placement, clock tree, routing, the timing ECO, the Vt recovery, fill, GDS,
