@@ -155,7 +155,13 @@ in the strip of cells between two of the code macros
 floorplan. The block carries 2,952 more cells than in signoff_4, and the
 drop had 0.14 points of margin there. No change to the grid was tried in
 this run, since one means a run from the floorplan. The miss stands in the
-pending list.
+pending list, and the command's ir group, run again on the same build with
+its own output folder, reads it as open:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 844 s
+   SIGNOFF PARTIAL torne_sas (not signed off): 0 passed; open: ir; not run: ...
 
 4.2 Scan shift
 --------------

@@ -29,6 +29,20 @@ recovery, with its own output folder:
 Every timing item passed there. The run's only failures were the five
 pending rows of setup, output setup, hold, slew and capacitance, under which
 nothing failed any more, and which were then removed from the pending list.
+Run again with the list as it now stands (``--out build/signoff/pre_vt_2``),
+every timing group passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 381 s
+   PASS  parasitics   3 of 3 items passed, 382 s
+   PASS  slack        36 of 36 items passed, 385 s
+   PASS  corners      11 of 11 items passed, 385 s
+   PASS  exceptions   3 of 3 items passed, 1036 s
+   PASS  clocks       16 of 16 items passed, 1036 s
+   PASS  constrained  19 of 19 items passed, 1036 s
+   PASS  sdc          21 of 21 items passed, 1037 s
+   SIGNOFF PARTIAL torne_sas (not signed off): 8 passed; not run: lock, design, ...
 
 2. Method
 =========
