@@ -165,8 +165,36 @@ CELL_GDS     := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t
 $(BUILD)/final.lef: $(BUILD)/final.odb flow/abstract.tcl
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
 
-$(BUILD)/torne_sas_%.lib: $(BUILD)/final.spef flow/timing_model.tcl constraints/func.sdc
-	CORNER=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(LOGS)/timing_model_$*.log
+# Liberty views: a late (setup) and an early (hold) view of each mode at each
+# corner, in sessions of one corner and mode (flow/timing_model.tcl). The six
+# chains are independent: make -j runs them side by side.
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_THREADS ?= 2
+VIEW_SCRIPTS := flow/timing_model.tcl flow/derate_sdf.py flow/driver_probe.tcl \
+                scripts/handoff/top_netlist.tcl $(COMMON)
+VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+                $(foreach side,late early,$(BUILD)/torne_sas_$(mode)_$(corner)_$(side).lib)))
+VIEW_RUN      = env BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(VIEW_THREADS) PYTHON_EXE=$(PYTHON_EXE) \
+                openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+
+# view_rules MODE, CORNER
+define view_rules
+$(BUILD)/views/$(1)_$(2)/flat.txt: $(BUILD)/final.spef constraints/$(1).sdc $(VIEW_SCRIPTS)
+	@mkdir -p $$(dir $$@) $(LOGS)
+	SESSION=flat CORNER=$(2) MODE=$(1) $(VIEW_RUN) flow/timing_model.tcl > $(LOGS)/view_flat_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(LOGS)/view_flat_$(1)_$(2).log; exit 1; }
+
+$(BUILD)/views/$(1)_$(2)/raw.lib: $(BUILD)/views/$(1)_$(2)/flat.txt
+	SESSION=model CORNER=$(2) MODE=$(1) $(VIEW_RUN) flow/timing_model.tcl > $(LOGS)/view_model_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(LOGS)/view_model_$(1)_$(2).log; exit 1; }
+
+$(BUILD)/torne_sas_$(1)_$(2)_late.lib $(BUILD)/torne_sas_$(1)_$(2)_early.lib &: \
+        $(BUILD)/views/$(1)_$(2)/raw.lib flow/fold_views.tcl
+	tclsh flow/fold_views.tcl $(BUILD)/views/$(1)_$(2) torne_sas_$(1)_$(2)
+	cp $(BUILD)/views/$(1)_$(2)/torne_sas_$(1)_$(2)_late.lib $(BUILD)/views/$(1)_$(2)/torne_sas_$(1)_$(2)_early.lib $(BUILD)/
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(mode),$(corner)))))
 
 # The fakeram macros have no layout in the kit, so their cells stay empty
 $(BUILD)/final.gds: $(BUILD)/final.odb
@@ -178,8 +206,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	    -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 
-views: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.spef \
-       $(BUILD)/torne_sas_slow.lib $(BUILD)/torne_sas_typical.lib $(BUILD)/torne_sas_fast.lib
+views: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.spef $(VIEW_LIBS)
 
 include flow/handoff.mk
 
@@ -255,7 +282,8 @@ ci-flow: $(REPORTS)/ci_checks.log
 # netlist simulations run side by side.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
-	$(MAKE) --no-print-directory flow final views
+	$(MAKE) --no-print-directory flow final
+	$(MAKE) --no-print-directory -j 6 views
 	$(MAKE) --no-print-directory signoff-checks
 
 SIGNOFF_LOGS := build/signoff/logs

@@ -3,10 +3,11 @@
 # =============================================================================
 
 HANDOFF       := $(BUILD)/handoff
-HANDOFF_LIBS  := $(foreach corner,slow typical fast,$(HANDOFF)/torne_sas_$(corner).lib)
+HANDOFF_LIBS  := $(patsubst $(BUILD)/%,$(HANDOFF)/%,$(VIEW_LIBS))
 HANDOFF_SDCS  := $(foreach mode,func shift,$(HANDOFF)/torne_sas_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF)/torne_sas.gds $(HANDOFF)/torne_sas.lef $(HANDOFF)/torne_sas.v \
                  $(HANDOFF)/torne_sas.spef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+READBACK_JOBS ?= 3
 READBACK      := scripts/handoff/readback.sh scripts/handoff/readback.tcl \
                  scripts/handoff/top_netlist.tcl scripts/handoff/readback_table.tcl
 
@@ -56,27 +57,47 @@ $(HANDOFF)/torne_sas_%.sdc: $(BUILD)/final.spef constraints/%.sdc $(COMMON) \
 # Port timing of the LEF and Liberty views in an empty top against the flat
 # layout, each corner and mode in sessions of its own
 $(REPORTS)/readback/table.txt: $(HANDOFF_VIEWS) $(READBACK) $(COMMON) constraints/func.sdc constraints/shift.sdc
-	OPENROAD="$(OPENROAD)" scripts/handoff/readback.sh $(BUILD)
+	OPENROAD="$(OPENROAD)" READBACK_JOBS=$(READBACK_JOBS) scripts/handoff/readback.sh $(BUILD)
 
 handoff-check: $(REPORTS)/readback/table.txt
 
-# The read-back must fail on a Liberty view that has lost a port. A copy of
-# the slow view with query_valid renamed is read against the flat session's
-# result of make handoff-check.
+# The read-back must fail on views that have lost a port, and on views that
+# are optimistic against the flat layout. Each case copies the flat session's
+# results of make handoff-check at SS in func mode and reads its own views:
+# - lost_port:  the late and early views with query_valid renamed,
+# - release_1_0: release 1.0's view for both sides, write_timing_model on
+#   plain delays (the model session's plain.lib, which the same command
+#   writes the same way), whose arcs lack the derates.
 READBACK_FAULT := $(BUILD)/readback_fault
+FAULT_VIEW     := torne_sas_func_slow
 
 handoff-check-fails: $(HANDOFF_VIEWS)
 	@test -f $(REPORTS)/readback/flat_func_slow.txt || { echo "handoff-check-fails: no flat result, run make handoff-check first"; exit 1; }
+	@test -f $(BUILD)/views/func_slow/plain.lib || { echo "handoff-check-fails: no plain view of func at SS"; exit 1; }
 	rm -rf $(READBACK_FAULT)
-	mkdir -p $(READBACK_FAULT)/handoff $(READBACK_FAULT)/reports/readback
-	cp $(HANDOFF)/torne_sas.lef $(HANDOFF)/torne_sas_func.sdc $(READBACK_FAULT)/handoff/
-	sed 's/pin("query_valid")/pin("query_enable")/' $(HANDOFF)/torne_sas_slow.lib > $(READBACK_FAULT)/handoff/torne_sas_slow.lib
-	cp $(REPORTS)/readback/torne_sas_readback.v $(REPORTS)/readback/flat_func_slow.txt $(READBACK_FAULT)/reports/readback/
-	env BUILD_DIR=$(READBACK_FAULT) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SESSION=liberty CORNER=slow MODE=func \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff/readback.tcl > $(READBACK_FAULT)/liberty.log 2>&1
-	if tclsh scripts/handoff/readback_table.tcl $(READBACK_FAULT)/reports/readback > $(READBACK_FAULT)/table.txt; then \
-	    echo "readback passed a Liberty view without query_valid"; exit 1; fi
-	grep -E 'query_enable|query_valid' $(READBACK_FAULT)/table.txt
+	for case in lost_port release_1_0; do \
+	    dir=$(READBACK_FAULT)/$$case; \
+	    mkdir -p $$dir/handoff $$dir/reports/readback || exit 1; \
+	    cp $(HANDOFF)/torne_sas.lef $(HANDOFF)/torne_sas_func.sdc $$dir/handoff/ || exit 1; \
+	    cp $(REPORTS)/readback/torne_sas_readback.v $(REPORTS)/readback/flat_func_slow.txt $$dir/reports/readback/ || exit 1; \
+	    for side in late early; do \
+	        if [ $$case = lost_port ]; then \
+	            sed 's/pin("query_valid")/pin("query_enable")/' $(HANDOFF)/$(FAULT_VIEW)_$$side.lib; \
+	        else \
+	            sed 's/^library (torne_sas_plain) {/library ($(FAULT_VIEW)_'$$side') {/' $(BUILD)/views/func_slow/plain.lib; \
+	        fi > $$dir/handoff/$(FAULT_VIEW)_$$side.lib || exit 1; \
+	    done; \
+	    env BUILD_DIR=$$dir FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SESSION=liberty CORNER=slow MODE=func \
+	        openroad -no_init -no_splash -threads $(THREADS) -exit scripts/handoff/readback.tcl > $$dir/liberty.log 2>&1 \
+	        || { tail -n 20 $$dir/liberty.log; echo "handoff-check-fails: the $$case session failed"; exit 1; }; \
+	    if tclsh scripts/handoff/readback_table.tcl $$dir/reports/readback --only func slow > $$dir/table.txt; then \
+	        cat $$dir/table.txt; echo "handoff-check-fails: the read-back passed the $$case views"; exit 1; \
+	    fi; \
+	    echo "handoff-check-fails: $$case"; grep -E '^readback: ' $$dir/table.txt; \
+	done
+	grep -q 'query_enable' $(READBACK_FAULT)/lost_port/table.txt
+	grep -q 'optimistic' $(READBACK_FAULT)/release_1_0/table.txt
+	@echo "handoff-check-fails: the read-back failed both broken views"
 
 # The SDC check must fail on a sourced file, a variable, a computed delay and
 # an empty file, each made from the written functional constraints

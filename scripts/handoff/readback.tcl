@@ -112,7 +112,11 @@ if {$session eq "flat"} {
         read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
     read_lef $handoff_dir/torne_sas.lef
-    read_liberty $handoff_dir/torne_sas_$corner.lib
+    # The mode's late view serves the longest paths (setup), its early view
+    # the shortest ones (hold)
+    set view torne_sas_${mode}_$corner
+    read_liberty -max $handoff_dir/${view}_late.lib
+    read_liberty -min $handoff_dir/${view}_early.lib
     read_verilog $readback_dir/torne_sas_readback.v
     link_design torne_sas_readback
 
@@ -132,7 +136,7 @@ if {$session eq "flat"} {
         }
     }
     set liberty_names {}
-    foreach pin [get_lib_pins torne_sas_$corner/torne_sas/*] {
+    foreach pin [get_lib_pins ${view}_late/torne_sas/*] {
         lappend liberty_names [get_name $pin]
     }
     if {[llength $liberty_names] == 0} {
@@ -206,6 +210,15 @@ if {$session eq "flat"} {
     puts -nonewline $file $constraints
     close $file
     read_sdc $readback_dir/liberty_${mode}_$corner.sdc
+
+    # The views' arcs carry the block's own derates, so the top's derate
+    # stays off the block's cell (integration notes, section 2)
+    set blocks [get_lib_cells */torne_sas]
+    if {[llength $blocks] != 2} {
+        error "readback: [llength $blocks] Liberty cells torne_sas, not a late and an early one"
+    }
+    set_timing_derate -early 1.0 -cell_delay $blocks
+    set_timing_derate -late  1.0 -cell_delay $blocks
 }
 
 # =============================================================================

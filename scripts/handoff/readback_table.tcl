@@ -2,9 +2,23 @@
 # readback_table.tcl  -  Worst port slack, Liberty view against flat
 # =============================================================================
 
-lassign $argv readback_dir
+# usage: tclsh readback_table.tcl READBACK_DIR [--only MODE CORNER]
+#
+# A port group's view must give setup and hold slack no better than the flat
+# layout's (never optimistic) and at most 10 ps worse. A difference below the
+# table's 0.01 ps counts as none.
+
+lassign $argv readback_dir option only_mode only_corner
 set modes   {func shift}
 set corners {slow typical fast}
+if {$option eq "--only"} {
+    set modes   [list $only_mode]
+    set corners [list $only_corner]
+} elseif {$option ne "" || $readback_dir eq ""} {
+    puts stderr "usage: tclsh readback_table.tcl READBACK_DIR \[--only MODE CORNER\]"
+    exit 2
+}
+set pessimism_limit 10.0
 set faults  {}
 
 proc read_result {path} {
@@ -48,18 +62,28 @@ proc read_result {path} {
     return $slacks
 }
 
-# A view that is more optimistic than the flat layout by more than 1 ps is
-# marked, since chip timing on it would pass a path that the layout fails
-proc cell {liberty flat} {
+# Difference of the view against the flat layout: + where the view is
+# optimistic (marked *, a fault), - where it is pessimistic (marked ! beyond
+# the limit, a fault)
+proc cell {liberty flat where} {
+    global faults pessimism_limit
     if {$liberty eq "none" && $flat eq "none"} {
-        return [list [format "%9s %9s %8s" none none ""] 0]
+        return [format "%9s %9s %8s " none none ""]
     }
     if {$liberty eq "none" || $flat eq "none"} {
-        return [list [format "%9s %9s %8s" $liberty $flat ""] 1]
+        lappend faults "$where: timed in one view only"
+        return [format "%9s %9s %8s " $liberty $flat ""]
     }
-    set difference [expr {$liberty - $flat}]
-    set mark [expr {$difference > 1.0 ? "*" : " "}]
-    return [list [format "%9.1f %9.1f %+7.1f%s" $liberty $flat $difference $mark] 0]
+    set difference [expr {round(($liberty - $flat) * 100.0) / 100.0}]
+    set mark " "
+    if {$difference > 0.0} {
+        set mark "*"
+        lappend faults [format "%s: the view is optimistic by %.2f ps" $where $difference]
+    } elseif {-$difference > $pessimism_limit} {
+        set mark "!"
+        lappend faults [format "%s: the view is pessimistic by %.2f ps, over %.0f ps" $where [expr {-$difference}] $pessimism_limit]
+    }
+    return [format "%9.2f %9.2f %+8.2f%s" $liberty $flat $difference $mark]
 }
 
 set rows {}
@@ -92,19 +116,16 @@ foreach mode $modes {
                     lappend faults "$mode $corner $group: no $check slack in one view"
                     continue
                 }
-                lassign [cell {*}$values] column mismatch
-                if {$mismatch} {
-                    lappend faults "$mode $corner $group: $check timed in one view only"
-                }
-                append text "  " $column
+                append text "  " [cell {*}$values "$mode $corner $group $check"]
             }
             lappend rows $text
         }
     }
 }
 
-puts "Worst port slack in ps of the Liberty view and of the flat layout with its SPEF"
-puts "(* the Liberty view is more optimistic than the flat layout by over 1 ps)"
+puts "Worst port slack in ps of the Liberty views (late for setup, early for hold)"
+puts "and of the flat layout with its SPEF; diff = view - flat"
+puts "(* the view is optimistic; ! the view is pessimistic by over $pessimism_limit ps)"
 puts ""
 puts [format "%-6s %-8s %-14s  %9s %9s %8s  %9s %9s %8s" mode corner group \
     "setup lib" "flat" "diff" "hold lib" "flat" "diff"]
@@ -118,4 +139,4 @@ if {[llength $faults] > 0} {
     puts "readback: FAIL"
     exit 1
 }
-puts "readback: PASS, every view read and every port matched"
+puts "readback: PASS, every view read, every port matched, and every group's slack no better than flat and at most $pessimism_limit ps worse"
