@@ -13,8 +13,9 @@ attention cluster. The ports and every rule seen at them are given in the
 TORNE-SAS interface, and the design behind them in the TORNE-SAS
 specification.
 
-The block is signed off by release run signoff_7 (release 1.0). The open
-items are listed in section 12.
+The block is signed off by release run signoff_7 (release 1.0). Release
+1.1 keeps that layout and replaces the Liberty views (section 2.2). The
+open items are listed in section 12.
 
 2 Views
 =======
@@ -24,21 +25,25 @@ items are listed in section 12.
 view is copied from the rule of ``make views`` that builds it, except the
 constraints, which are written for the hand-off. The views are listed below.
 
-========================= ==================================================== ===================================
-File                      Content                                              Made by
-========================= ==================================================== ===================================
-``torne_sas.gds``         Layout with the standard cells merged, macro cells   KLayout from the final DEF
-                          empty (the kit has no layout of the SRAM macros)
-``torne_sas.lef``         Abstract with the pins, supply straps and            ``write_abstract_lef``
-                          obstructions on every layer from M1 to M9            ``-bloat_occupied_layers``
-``torne_sas.v``           Final netlist without fillers and taps               ``write_verilog`` in the finish stage
-``torne_sas.spef``        Parasitics of the final layout                       OpenRCX with the kit's rules
-``torne_sas_slow.lib``    Timing view at SS, 0.63 V, 100 C                     ``write_timing_model``, one corner
-``torne_sas_typical.lib`` Timing view at TT                                    a session, on the final SPEF
-``torne_sas_fast.lib``    Timing view at FF
-``torne_sas_func.sdc``    Functional mode constraints                          ``write_sdc`` on the final database
-``torne_sas_shift.sdc``   Scan shift mode constraints                          with SPEF, SS and FF
-========================= ==================================================== ===================================
+=================================== ========================================== ===================================
+File                                Content                                    Made by
+=================================== ========================================== ===================================
+``torne_sas.gds``                   Layout with the standard cells merged,     KLayout from the final DEF
+                                    macro cells empty (the kit has no layout
+                                    of the SRAM macros)
+``torne_sas.lef``                   Abstract with the pins, supply straps and  ``write_abstract_lef``
+                                    obstructions on every layer from M1 to M9  ``-bloat_occupied_layers``
+``torne_sas.v``                     Final netlist without fillers and taps     ``write_verilog`` in the finish stage
+``torne_sas.spef``                  Parasitics of the final layout             OpenRCX with the kit's rules
+``torne_sas_MODE_CORNER_late.lib``  Timing view for setup (max delays) of      ``flow/timing_model.tcl``, one
+                                    mode ``func`` or ``shift`` at corner       corner and mode a session
+                                    ``slow`` (SS, 0.63 V, 100 C), ``typical``  (section 2.2)
+                                    (TT) or ``fast`` (FF): 6 files
+``torne_sas_MODE_CORNER_early.lib`` Timing view for hold (min delays), the
+                                    same 6 modes and corners
+``torne_sas_func.sdc``              Functional mode constraints                ``write_sdc`` on the final database
+``torne_sas_shift.sdc``             Scan shift mode constraints                with SPEF, SS and FF
+=================================== ========================================== ===================================
 
 2.1 Constraints
 ---------------
@@ -63,76 +68,138 @@ files made from the functional constraints: one that sources a file, one
 with a variable for a delay, one with a delay computed from the
 environment and an empty one. Each of them fails.
 
-2.2 Read-back
+2.2 Liberty views
+-----------------
+
+Each Liberty view holds one cell, ``torne_sas``, in a library named as its
+file. A top times the block at a corner and mode with both views of it:
+
+.. code-block:: tcl
+
+   read_liberty -max torne_sas_func_slow_late.lib
+   read_liberty -min torne_sas_func_slow_early.lib
+   # the views' arcs carry the block's own derates
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */torne_sas]
+   set_timing_derate -late  1.0 -cell_delay [get_lib_cells */torne_sas]
+
+The late view serves the max delays (setup and the maximum delays of the
+resets), the early view the min delays (hold). Both hold the same setup and
+hold arcs at the inputs; they differ in the clock-to-output arcs, which hold
+the longest path to each output in the late view and the shortest one in
+the early view. Each arc already carries the block's on-chip variation (the
+constraints' 5% on cells and wires, 10% on the SRAM macros), so the top's
+own cell derate must stay off the block's cell: left on, it multiplies the
+clock-to-output arcs once more (run handoff_3: outputs 21 to 41 ps
+pessimistic in setup and 17 to 27 ps in hold at SS), while it leaves the
+setup and hold arcs, which are checks, as they are.
+
+``flow/timing_model.tcl`` writes each corner and mode in two sessions of
+its own (with several corners loaded, a fast view takes slow delays):
+
+- The flat session reads the final layout with the mode's constraints as
+  signed off and writes the layout's delays as SDF, the mean clock arrival
+  of each clock, and the late and early arrival of each port budget's
+  reference register.
+- The model session reads the mode's constraints without drivers, loads
+  and derates. ``flow/derate_sdf.py`` folds the derates into the flat delays
+  (early delays times the early derate, late ones times the late derate),
+  takes the top's own driver delay into each pin (``flow/driver_probe.tcl``,
+  a plain view in an empty top) off the wires that leave the ports, and
+  the session reads the result back: every cell and wire delay is then the
+  flat session's, which the session checks. ``write_timing_model`` writes
+  the raw view, and the session measures each output's longest and
+  shortest path and the resets' paths.
+- ``flow/fold_views.tcl`` writes the late and early views from the raw one.
+  The setup and hold arcs of the inputs keep the derated delays and take
+  the difference between the reference register's arrival, from which the
+  flat constraints count each input delay, and the clock's mean arrival,
+  from which the hand-off counts it. The resets' setup arcs become the
+  port-to-register delay plus setup time, as the flat maximum delay bounds
+  them with the clock latency ignored. The clock-to-output tables are
+  rebuilt around the hand-off load (5 fF and the pin's own capacitance):
+  there they hold the measured path of the view's side, and elsewhere they
+  follow the driving cell's slope, derated. Every value then moves by
+  0.05 ps in the pessimistic direction, to cover the roundings on the way.
+
+``write_timing_model`` alone, as release 1.0 used it, sets the
+constraints' derates aside while it builds the arcs, counts the driving
+cell of the constraints into every arc, takes the capture clock's latency
+off the resets' arcs and writes one clock-to-output delay, the longest,
+which then serves hold too. Release 1.0's views were therefore up to
+58.1 ps optimistic at the inputs and 236.7 ps for hold at the ready
+outputs (run handoff_2).
+
+What the views do not cover: each clock-to-output table is exact at the
+hand-off load and follows the driving cell's slope away from it, without
+the port wire's own change with the load; the driver delay taken off the
+input wires is that of the hand-off's driving cell (``BUFx2_ASAP7_75t_L``)
+into the pin's capacitance, so a chip driver of another strength sees the
+block's input wires slightly differently; and the views time the ports
+only, not the block's inside.
+
+2.3 Read-back
 -------------
 
 ``make handoff-check`` reads the views back as the chip will. An empty top
 (``torne_sas_readback``), generated from the final netlist's ports, holds
 one instance of ``torne_sas`` with every port connected straight to a top
-port. At each corner the tech LEF, the kit's cell LEFs, the block's LEF and
-its Liberty view are read into that top once, and the port paths are timed
-with the mode's hand-off constraints. The flat layout is timed at the same
-corner from the final database and SPEF with the mode's own constraints.
-Each corner and each mode runs in sessions of its own.
+port. At each corner and mode the tech LEF, the kit's cell LEFs, the
+block's LEF and its late and early views are read into that top as above,
+and the port paths are timed with the mode's hand-off constraints. The flat
+layout is timed at the same corner from the final database and SPEF with
+the mode's own constraints. Each corner and mode runs in sessions of its
+own, three pairs at a time.
 
 In the top the block's clock pin is the reference, while the port budgets
 count from the mean clock arrival at the block's registers. The read-back
 therefore adds the flat session's mean arrival to each input delay and takes
-it from each output delay. The check fails when a view cannot be read, when
-a pin of the LEF or Liberty view has no port in the netlist or the reverse,
-when a port falls in no group, and when a group is timed in one view only.
-``make handoff-check-fails`` renames ``query_valid`` in a copy of the slow
-Liberty view, and the check fails on it.
+it from each output delay. The resets keep the hand-off constraints'
+maximum delay of 889 ps, which ignores clock latency in the top as it does
+flat.
 
-Run handoff_2 built the views and read them back on the final layout of the
-release run signoff_7. Every view was read, every pin matched, and every
-port group was timed in both views, in both modes, at all three corners.
-The worst slacks of the functional mode are listed below, setup at SS and
-hold at FF, for the Liberty view in the top and for the flat layout.
+For each port group and each check the table gives the worst slack in the
+views and flat, and their difference. The check fails when a view cannot
+be read, when a pin of the LEF or Liberty view has no port in the netlist or
+the reverse, when a port falls in no group, when a group is timed in one
+view only, when a view's slack is better than flat (a difference under the
+table's 0.01 ps counts as none) and when it is worse by over 10 ps. ``make
+handoff-check-fails`` feeds it two broken cases at SS in func mode: the
+views with ``query_valid`` renamed, and release 1.0's view (plain
+``write_timing_model``) for both sides. It fails on each.
 
-=============================== ========= ========= ========= =========
-Ports                           Setup SS, Setup SS, Hold FF,  Hold FF,
-                                Liberty   flat      Liberty   flat
-=============================== ========= ========= ========= =========
-``query_data``, ``query_valid`` 204.7     148.3     55.1      22.3
-``query_ready``                 41.8      73.6      196.2     64.3
-``stream_data``,                96.8      38.7      52.7      19.8
+In shift mode ``scan_en`` holds every clock gate's test enable at 1, and
+OpenSTA then passes no edge through an ICG cell, so every register behind a
+gate would be unclocked (run handoff_1). The flat session and the views'
+sessions of shift mode hold the 77 gates' ``SE`` pins at 0 instead: the
+clock then passes each gate's ``CLK`` to ``GCLK`` arc as it does through a
+gate held open, and the registers behind it are timed.
+
+Run handoff_3 wrote the views of signoff_7's final layout and read them
+back. Every port group's setup and hold slack in both modes at SS, TT and
+FF came out 0.04 to 0.06 ps worse than flat, the 0.05 ps guard and the
+roundings. The worst slacks of the functional mode are listed below,
+setup at SS and hold at FF, for release 1.0's view (handoff_2), the views
+of release 1.1 and the flat layout.
+
+=============================== ========= ========= ========= ========= ========= =========
+Ports                           Setup SS, Setup SS, Setup SS, Hold FF,  Hold FF,  Hold FF,
+                                view 1.0  view 1.1  flat      view 1.0  view 1.1  flat
+=============================== ========= ========= ========= ========= ========= =========
+``query_data``, ``query_valid`` 204.7     148.24    148.29    55.1      22.26     22.31
+``query_ready``                 41.8      73.53     73.58     196.2     64.26     64.31
+``stream_data``,                96.8      38.67     38.72     52.7      19.75     19.80
 ``stream_valid``
-``stream_ready``                15.5      37.4      189.1     73.8
-``fetch_credit``                250.0     198.8     49.9      17.0
-``fetch_data``, ``fetch_valid`` -6.7      23.0      49.4      52.0
-``ring_in_*``                   4,803.4   4,781.5   38.4      19.2
-``ring_out_*``                  4,726.5   4,741.5   60.7      62.9
-=============================== ========= ========= ========= =========
+``stream_ready``                15.5      37.30     37.35     189.1     73.75     73.80
+``fetch_credit``                250.0     198.73    198.78    49.9      16.99     17.04
+``fetch_data``, ``fetch_valid`` -6.7      22.96     23.01     49.4      51.93     51.98
+``ring_in_*``                   4,803.4   4,781.42  4,781.47  38.4      19.11     19.16
+``ring_out_*``                  4,726.5   4,741.49  4,741.54  60.7      62.83     62.87
+``core_rst_n``, ``ring_rst_n``  1,013.9   815.04    815.09    none      none      none
+=============================== ========= ========= ========= ========= ========= =========
 
-Values are in ps. In both modes the Liberty views are optimistic at every
-functional input, by up to 58.1 ps in setup and 66.4 ps in hold (both at
-SS), and for hold at the ready outputs, by up to 236.7 ps at SS on
-``query_ready``. ``write_timing_model``
-sets the constraints' derates aside while it builds the arcs, so a setup or
-hold margin of an input carries no OCV on the block's clock tree or data
-path. Each clock-to-output arc also holds one delay, the late one, which
-serves hold as well; for output setup the views are 13 to 34 ps
-pessimistic, and ``fetch_data`` reads -6.7 ps at SS in the view against
-+23.0 ps flat. The reset ports differ by up to 198.8 ps, because
-their bound ignores clock latency in the flat timing while the Liberty view
-has only a setup arc that includes it. The Liberty views therefore serve
-planning. Input timing, output setup and every hold check at
-the boundary must be signed off on the netlist with its SPEF and the
-hand-off constraints.
-
-The read-back of run handoff_1 failed on one group. In shift mode the flat
-timing left ``scan_in[15]`` unconstrained, while the Liberty views, which
-are made from the functional constraints only, time it. In shift mode
-``scan_en`` holds every clock gate's test enable at 1, OpenSTA then passes
-no edge through an ICG cell, and every register behind a gate is left
-unclocked; probes at SS found only ``scan_in[0]`` reaching a constrained
-endpoint. Since commit 8f54093 the flat session of shift mode holds the
-77 gates' ``SE`` pins at 0 instead: the clock then passes each gate's
-``CLK`` to ``GCLK`` arc as it does through a gate held open, and the
-registers behind it are timed. On handoff_1's database and on signoff_7's
-final layout (run handoff_2) the read-back then timed every port group in
-both modes at all three corners and passed.
+Values are in ps. The views of release 1.1 serve the chip's sign-off of the
+block's boundary at the hand-off's driver and load; section 2.2 lists what
+they do not cover.
 
 3 Pins
 ======
@@ -233,7 +300,7 @@ Inputs are timed as driven by ``BUFx2_ASAP7_75t_L`` and outputs with a load of
 5 fF. A stronger driver or a lighter load leaves more time, and a longer wire
 on the chip must come out of the outside share. The slack that the block
 keeps inside each budget is given by the flat columns of the read-back
-table in section 2.2. On signoff_7's final layout (run handoff_2) the least
+table in section 2.3. On signoff_7's final layout (run handoff_2) the least
 flat slack at a port was +23.0 ps of setup at SS (``fetch_data``) and
 +17.0 ps of hold at FF (``fetch_credit``) in func mode.
 
@@ -374,6 +441,10 @@ The items below stand open for integration.
   figure that touches an SRAM macro rests on its typical-only view.
 * The shares of the 2% drop limit between the chip and the block are still
   to be set; the block alone takes 1.61% on VDD and 1.69% on VSS.
-* The Liberty views are optimistic at the inputs and for hold at the
-  outputs (section 2.2), so boundary timing must be signed off flat.
+* The Liberty views of release 1.1 bound the flat layout at the hand-off's
+  driver (``BUFx2_ASAP7_75t_L``) and load (5 fF); away from them the
+  clock-to-output tables follow the driving cell's slope alone, and a chip
+  driver of another strength sees the block's input wires slightly
+  differently (section 2.2). The top must set the derate of the block's
+  cell to 1.0.
 * The GDS holds empty cells for the SRAM macros.

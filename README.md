@@ -54,7 +54,7 @@ are the command's on its final database.
 | Power | (no limit) | 80.9 mW on the workload at TT | signoff_7 |
 | Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_7; ci_15, 4310a60 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20); the three survivors are taken by proofs that pass | runs/mutants.rst, 945d75a; ad08508 |
-| Hand-off views | every view from `make handoff`, read back | 9 views built from signoff_7's final layout and read back in both modes at SS, TT and FF: pass; the Liberty views are up to 58.1 ps optimistic at the inputs | handoff_2, d105ce5 |
+| Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built from signoff_7's final layout and read back in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_3, 7cb6b9e |
 
 ## Status
 
@@ -75,7 +75,8 @@ Closed: the specification, interface and design review, the reference
 model, the RTL, the testbench with coverage and mutants (the three
 surviving mutants are taken by proofs that pass, runs/mutants.rst), the
 constraints of both modes, the flow from synthesis to GDS, LEF, SPEF and
-Liberty views at SS, TT and FF, `make handoff` with its own checks and the
+Liberty views that bound the layout's port timing at SS, TT and FF in both
+modes (runs/handoff_3.rst), `make handoff` with its own checks and the
 integration notes (doc/integration.rst), the Vt recovery
 (runs/vt_recovery.rst), and the static drop, which the channel straps of
 a4e5068 took from 2.009% to 1.61% on VDD (runs/ir_probe.rst).
@@ -97,10 +98,16 @@ Open:
   estimate, over the specification's 30 ps, and 27.4 ps at sign-off; three
   ways of lifting late registers up the tree spread them further
   (runs/cts_4.rst).
-- The Liberty views are optimistic at the inputs (up to 58.1 ps in setup
-  and 66.4 ps in hold) and for hold at the ready outputs, since
-  `write_timing_model` leaves the derates out; boundary timing is to be
-  signed off flat (handoff_2, doc/integration.rst).
+- The Liberty views bound the flat layout at the hand-off's driver and
+  load only: away from the 5 fF load the clock-to-output tables follow the
+  driving cell's slope without the port wire's change, and the driver
+  delay taken off the input wires is that of `BUFx2_ASAP7_75t_L` into the
+  pin's capacitance (doc/integration.rst, section 2.2). The top must set
+  the derate of the block's cell to 1.0.
+- The ECO's path is chosen by a wall-clock limit (`ECO_TIME_LIMIT`, 30
+  minutes): on a faster machine the first attempt over the old wires could
+  end before the limit, and the same commit would then give another
+  database than the route along the guides gives here.
 
 The timing of this block is its own flat timing, since there is one level.
 
@@ -116,12 +123,14 @@ grid), on four threads beside the release run signoff_7.
 
 `make signoff` rebuilds every result from a clean checkout (synthesis,
 placement, clock tree, routing, the timing ECO, the Vt recovery, fill, GDS,
-LEF, SPEF and Liberty at three corners), then runs `signoff run
+LEF, SPEF, and a late and an early Liberty view of each mode at three
+corners, six sessions side by side), then runs `signoff run
 signoff/torne_sas.toml --record` and the project's own scripts side by side,
 whatever each gives, and fails at the end if any failed; the results are in
 `build/signoff/logs`. `make handoff` then copies the views into
 `build/torne_sas/handoff` with a stand-alone SDC for each mode, and `make
-handoff-check` reads them back against flat timing. Synthesis and every repair up to the ECO use LVT and
+handoff-check` reads them back against flat timing and fails when a port
+group's view is better than flat or over 10 ps worse. Synthesis and every repair up to the ECO use LVT and
 SLVT cells only. The timing ECO runs two rounds on the routed database, each
 on the previous round's extracted wires: it repairs slew, setup and hold,
 legalizes the changed cells and routes only their nets, and after 30
