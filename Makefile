@@ -171,7 +171,7 @@ $(BUILD)/final.lef: $(BUILD)/final.odb flow/abstract.tcl
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow typical fast
 VIEW_THREADS ?= 2
-VIEW_SCRIPTS := flow/timing_model.tcl flow/derate_sdf.py flow/driver_probe.tcl \
+VIEW_SCRIPTS := flow/timing_model.tcl flow/derate_sdf.py flow/driver_probe.tcl flow/gate_enables.tcl \
                 scripts/handoff/top_netlist.tcl $(COMMON)
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
                 $(foreach side,late early,$(BUILD)/torne_sas_$(mode)_$(corner)_$(side).lib)))

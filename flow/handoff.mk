@@ -9,7 +9,8 @@ HANDOFF_VIEWS := $(HANDOFF)/torne_sas.gds $(HANDOFF)/torne_sas.lef $(HANDOFF)/to
                  $(HANDOFF)/torne_sas.spef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 READBACK_JOBS ?= 3
 READBACK      := scripts/handoff/readback.sh scripts/handoff/readback.tcl \
-                 scripts/handoff/top_netlist.tcl scripts/handoff/readback_table.tcl
+                 scripts/handoff/top_netlist.tcl scripts/handoff/readback_table.tcl \
+                 flow/gate_enables.tcl
 
 .PHONY: handoff handoff-check handoff-check-fails handoff-sdc-fails clock-insertion
 

@@ -42,6 +42,7 @@
 # 1.0, since its arcs already carry the block's derates.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] gate_enables.tcl]
 
 # core_clk and ring_clk have no common period; every path between them is
 # bounded by a maximum delay or false
@@ -81,27 +82,11 @@ proc read_constraints_without {commands name} {
     read_sdc $path
 }
 
-# In shift mode scan_en holds every clock gate's test enable at 1, and
-# OpenSTA then passes no edge through the gate, so the registers behind it
-# would be untimed. As in the read-back's flat session, the gates' SE pins are
-# held at 0: the clock then passes the gate's CLK-to-GCLK arc, as through a
-# gate held open.
+# In shift mode the clock gates are timed as open, as in the read-back's flat
+# session (flow/gate_enables.tcl)
 proc hold_gate_enables {} {
     global mode
-    if {$mode ne "shift"} {
-        return 0
-    }
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend pins [get_pins [$inst getName]/SE]
-        }
-    }
-    if {[llength $pins] == 0} {
-        error "timing_model: no clock gate found"
-    }
-    set_case_analysis 0 $pins
-    return [llength $pins]
+    return [expr {$mode eq "shift" ? [hold_gate_enables_low] : 0}]
 }
 
 proc ps {seconds} {

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] .. .. flow common.tcl]
+source [file join [file dirname [info script]] .. .. flow gate_enables.tcl]
 
 set session $::env(SESSION)
 set corner  $::env(CORNER)
@@ -83,17 +84,7 @@ if {$session eq "flat"} {
     # paths behind it are timed. On signoff_6's detailed route this gave
     # scan_in[15] a setup slack of 4,714 ps at SS, against none before.
     if {$mode eq "shift"} {
-        set gate_enables {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[string match ICG* [[$inst getMaster] getName]]} {
-                lappend gate_enables [get_pins [$inst getName]/SE]
-            }
-        }
-        if {[llength $gate_enables] == 0} {
-            error "readback: no clock gate found in the flat layout"
-        }
-        set_case_analysis 0 $gate_enables
-        puts $result "gate_enables_held_low [llength $gate_enables]"
+        puts $result "gate_enables_held_low [hold_gate_enables_low]"
     }
 
     # Budgets are counted from the mean clock arrival at the registers
