@@ -125,7 +125,10 @@ if {$session eq "flat"} {
     }
     # A port delay counted from a register's clock pin starts at that pin's
     # late arrival on a longest path and at its early arrival on a shortest
-    # one (run handoff_3 shows both in the timer's reports)
+    # one: in the timer's reports of signoff_7's final layout at SS, an
+    # input's setup path starts at the reference pin's 444.83 ps and its hold
+    # path at 386.85 ps, an output's setup requirement counts from 444.83 ps
+    # and its hold requirement from 386.85 ps
     foreach key [array names ::clock_arrival::chosen] {
         lassign [split $key ,] clock
         set pin $::clock_arrival::chosen($key)
