@@ -131,7 +131,11 @@ outputs (run handoff_2).
 
 What the views do not cover: each clock-to-output table is exact at the
 hand-off load and follows the driving cell's slope away from it, without
-the port wire's own change with the load; the driver delay taken off the
+the port wire's own change with the load, so with a heavier load the late
+views are optimistic for output setup (run handoff_3, 20 fF on every
+output at SS: by up to 4.65 ps on ``fetch_data``, 2.78 ps on
+``stream_ready``; hold stays pessimistic), and the chip must keep that as
+margin or sign such outputs off flat; the driver delay taken off the
 input wires is that of the hand-off's driving cell (``BUFx2_ASAP7_75t_L``)
 into the pin's capacitance, so a chip driver of another strength sees the
 block's input wires slightly differently; and the views time the ports

@@ -144,4 +144,24 @@ optimistic for setup too.
 - The hand-off SDCs and the clock-insertion report were not written again
   (section 1).
 - The views time the ports only. A chip driver other than the hand-off's
-  ``BUFx2_ASAP7_75t_L``, or a load other than 5 fF, was not read back.
+  ``BUFx2_ASAP7_75t_L`` was not read back.
+- One probe read the views back at another load: 20 fF on every output in
+  the flat constraints and in the hand-off constraints, func mode at SS
+  (the rest as in section 1). The clock-to-output tables follow the driving
+  cell's slope away from 5 fF, without the port wire's own change with the
+  load, and the late views came out optimistic for output setup:
+
+  .. code-block:: text
+
+     group           setup view   flat    diff    hold view   flat    diff
+     fetch_out          -16.53  -21.18   +4.65      140.47  141.68   -1.21
+     stream_out          23.30   20.52   +2.78      159.56  161.91   -2.35
+     query_out           31.93   30.91   +1.02      169.28  170.24   -0.96
+     scan_out_ring     4585.27 4584.52   +0.75      330.86  331.52   -0.66
+     ring_out          4692.16 4691.46   +0.70      169.75  172.32   -2.57
+     scan_out_core      138.27  137.60   +0.67      129.04  129.67   -0.63
+
+  The views bound the layout at the hand-off's 5 fF only; with a heavier
+  output load the chip must keep the difference as margin or sign the
+  outputs off flat (integration notes, section 2.2). The inputs did not
+  change (-0.05 ps).

@@ -11,12 +11,27 @@ as one ASAP7 macro, `torne_sas`, at 1.125 GHz with eight SRAM macros.
 
 **Release 1.0** is commit d105ce5, built by the release run signoff_7 and
 signed off by it: **SIGNOFF PASS**, on the release bars too
-(runs/signoff_7.rst). The picture shows
-that run's final layout, drawn from its GDS by `scripts/gds_image.py` with
+(runs/signoff_7.rst). It is the signed-off release. The picture shows
+signoff_7's final layout, drawn from its GDS by `scripts/gds_image.py` with
 M2 to M7 in colour: the eight SRAM macros along the north edge (the four
 code macros tall, the four codebook macros in the north-west corner), the
 standard-cell area below and east of them. Earlier pictures are in
 `runs/images` under their runs' names.
+
+**Release 1.1** is prepared at commit bbb817e and not yet released: it keeps
+release 1.0's RTL, constraints, floorplan and every flow stage, so its
+layout is release 1.0's, and replaces the Liberty views by a late (setup)
+and an early (hold) view of each mode at SS, TT and FF that bound the
+layout's port timing. Run handoff_3 built and read back these views on
+signoff_7's final layout at commit 7cb6b9e: every port group's slack 0.04
+to 0.06 ps worse than flat, in both modes at the three corners
+(runs/handoff_3.rst); the two later code commits hold shift mode's clock
+gates open through one procedure, whose shift views at SS came out byte
+for byte the same, and change a comment. Its own
+`make signoff` has no verdict yet: run signoff_8, a clean `make signoff`
+whose build was to carry the views' read-back, was ended in detailed route
+by the kernel's out-of-memory killer when a CI run was started beside it
+(runs/signoff_8.rst).
 
 ## Targets and results
 
@@ -52,7 +67,7 @@ are the command's on its final database.
 | Vt mix | SLVT at most 28%, RVT at least 32% | SLVT 1.8%, RVT 72.3%, LVT 26.0% after the Vt recovery | signoff_7 |
 | Leakage at TT | reported before and after the Vt recovery | 1,306.74 uW before, 1,127.89 uW after | signoff_7 |
 | Power | (no limit) | 80.9 mW on the workload at TT | signoff_7 |
-| Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_7; ci_15, 4310a60 |
+| Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_7; ci_16, 657e311 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20); the three survivors are taken by proofs that pass | runs/mutants.rst, 945d75a; ad08508 |
 | Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built from signoff_7's final layout and read back in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_3, 7cb6b9e |
 
@@ -83,6 +98,11 @@ a4e5068 took from 2.009% to 1.61% on VDD (runs/ir_probe.rst).
 
 Open:
 
+- Release 1.1 has no `make signoff` verdict: no clean, uninterrupted
+  `make signoff` of its commit has run, and its views have not been read
+  back on such a build (signoff_8 ended in detailed route, out of memory,
+  runs/signoff_8.rst). Nothing of more than a few GB, `make ci` included,
+  may run beside a detailed route of this block (34 to 38 GB).
 - Setup at SS closes by 0.24 ps and hold at FF by 1.92 ps; nothing is left
   for a later change.
 - The release run was not one uninterrupted `make signoff`: the ECO recipe
@@ -100,7 +120,9 @@ Open:
   (runs/cts_4.rst).
 - The Liberty views bound the flat layout at the hand-off's driver and
   load only: away from the 5 fF load the clock-to-output tables follow the
-  driving cell's slope without the port wire's change, and the driver
+  driving cell's slope without the port wire's change (at 20 fF the late
+  views read output setup up to 4.65 ps better than flat, runs/handoff_3.rst,
+  section 4), and the driver
   delay taken off the input wires is that of `BUFx2_ASAP7_75t_L` into the
   pin's capacitance (doc/integration.rst, section 2.2). The top must set
   the derate of the block's cell to 1.0.
@@ -118,8 +140,9 @@ command on the function checks (lock, design, bench, coverage, mutants), the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
-with an empty HOME at commit 4310a60 (run ci_15, 28 minutes, with the new
-grid), on four threads beside the release run signoff_7.
+with an empty HOME at commit 657e311 (run ci_16, 31 minutes, with the new
+views' scripts), on four threads; started beside the detailed route of
+run signoff_8, it took the memory that route needed (runs/signoff_8.rst).
 
 `make signoff` rebuilds every result from a clean checkout (synthesis,
 placement, clock tree, routing, the timing ECO, the Vt recovery, fill, GDS,
