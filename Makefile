@@ -189,8 +189,12 @@ $(BUILD)/views/$(1)_$(2)/raw.lib: $(BUILD)/views/$(1)_$(2)/flat.txt
 	SESSION=model CORNER=$(2) MODE=$(1) $(VIEW_RUN) flow/timing_model.tcl > $(LOGS)/view_model_$(1)_$(2).log 2>&1 \
 	    || { tail -n 20 $(LOGS)/view_model_$(1)_$(2).log; exit 1; }
 
+$(BUILD)/views/$(1)_$(2)/loads.txt: $(BUILD)/views/$(1)_$(2)/raw.lib
+	SESSION=loads CORNER=$(2) MODE=$(1) $(VIEW_RUN) flow/timing_model.tcl > $(LOGS)/view_loads_$(1)_$(2).log 2>&1 \
+	    || { tail -n 20 $(LOGS)/view_loads_$(1)_$(2).log; exit 1; }
+
 $(BUILD)/torne_sas_$(1)_$(2)_late.lib $(BUILD)/torne_sas_$(1)_$(2)_early.lib &: \
-        $(BUILD)/views/$(1)_$(2)/raw.lib flow/fold_views.tcl
+        $(BUILD)/views/$(1)_$(2)/raw.lib $(BUILD)/views/$(1)_$(2)/loads.txt flow/fold_views.tcl
 	tclsh flow/fold_views.tcl $(BUILD)/views/$(1)_$(2) torne_sas_$(1)_$(2)
 	cp $(BUILD)/views/$(1)_$(2)/torne_sas_$(1)_$(2)_late.lib $(BUILD)/views/$(1)_$(2)/torne_sas_$(1)_$(2)_early.lib $(BUILD)/
 endef

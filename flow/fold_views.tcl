@@ -4,8 +4,9 @@
 #
 # usage: tclsh fold_views.tcl WORK LIBRARY
 #
-# Reads WORK/raw.lib (write_timing_model on the derated delays), WORK/flat.txt
-# and WORK/model.txt (flow/timing_model.tcl), and writes WORK/LIBRARY_late.lib
+# Reads WORK/raw.lib (write_timing_model on the derated delays), WORK/flat.txt,
+# WORK/model.txt and WORK/loads.txt (flow/timing_model.tcl), and writes
+# WORK/LIBRARY_late.lib
 # and WORK/LIBRARY_early.lib. Every arc of the raw view is of a kind handled
 # below, or the script stops.
 #
@@ -22,16 +23,16 @@
 #   delay plus the setup time, while write_timing_model takes the capture
 #   clock's latency off the arc. The setup arc is replaced by that delay plus
 #   setup time, from the model session's own path.
-# - Clock-to-output arcs (output pins): the derated delays are those of the
-#   flat session, with the constraints' output load on the driving cell and
-#   the wire to the port, so the path measured in the model session is the
-#   flat one at that load. write_timing_model adds to it the driving cell's
-#   plain delay change from the pin's own capacitance to the top's load,
-#   which would count the load twice. Each table is therefore rebuilt around
-#   the constraints' load (set_load plus the pin's own capacitance, as the
-#   top counts it): there it holds the measured path (late view: the
-#   longest, early view: the shortest), and elsewhere it follows the driving
-#   cell's slope from the raw table, derated like the rest of the arc.
+# - Clock-to-output arcs (output pins): write_timing_model makes each table
+#   from the path at the output's own load plus the driving cell's plain
+#   delay change with the load, which leaves out the derate and the wire to
+#   the port, whose delay grows with the load too. Each delay table is
+#   therefore rebuilt on the loads that the loads session measured (the
+#   template's points at or above the pin's own capacitance, and the
+#   hand-off load: set_load plus the pin's own capacitance, as the top
+#   counts it): at each load it holds the flat path's change from the
+#   hand-off load, added to the model session's path at the hand-off load
+#   (late view: the longest, early view: the shortest).
 #   The flat constraints count an output delay from the reference register's
 #   late arrival for setup and its early arrival for hold, the hand-off ones
 #   from the mean: late arcs -= late reference - mean (the flat required
@@ -96,6 +97,26 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Flat paths of each output at the loads of its table: a list of
+# {load arrival} under port, clock, side and transition
+set grouped {}
+set file [open $work/loads.txt]
+while {[gets $file line] >= 0} {
+    if {[lindex $line 0] ne "load" || [llength $line] != 7} {
+        fail "unparsed line in loads.txt: $line"
+    }
+    lassign $line - port clock side transition load arrival
+    dict lappend grouped [list $port $clock $side $transition] [list $load $arrival]
+}
+close $file
+set flat_loads {}
+dict for {key points} $grouped {
+    dict set flat_loads {*}$key $points
+}
+if {[dict size $flat_loads] == 0} {
+    fail "no flat path in loads.txt"
+}
+
 foreach clock [dict keys $mean] {
     foreach side {max min} {
         if {![dict exists $reference $clock $side]} {
@@ -132,7 +153,8 @@ proc interpolate {index values load} {
 
 # New values of a values() line for one view, given the arc it belongs to
 proc fold {view pin type related table values} {
-    global mean reference derate outputs path_delays index capacitance output_load guard
+    global mean reference derate outputs path_delays index capacitance output_load guard flat_loads
+    global replaced_index
     switch -- $type {
         setup_rising {
             if {[dict exists $path_delays $pin]} {
@@ -166,17 +188,32 @@ proc fold {view pin type related table values} {
             if {abs($own - $arrival(max)) > 0.5} {
                 fail "$pin $transition: the arc gives $own ps at the pin's own load, the longest path measured is $arrival(max) ps"
             }
+            # The flat paths at the table's loads (loads session), moved so
+            # that at the hand-off load the table holds the model session's
+            # path of the view's side
             set side [expr {$view eq "late" ? "max" : "min"}]
-            set at_load [interpolate $index $values [expr {$output_load + $capacitance}]]
+            if {![dict exists $flat_loads $pin $related $side $transition]} {
+                fail "$pin: no $side $transition path from $related in the loads session"
+            }
+            set points [lsort -real -index 0 [dict get $flat_loads $pin $related $side $transition]]
+            set handoff_point [expr {$capacitance + $output_load}]
+            set at_handoff ""
+            foreach point $points {
+                if {abs([lindex $point 0] - $handoff_point) < 0.0001} {
+                    set at_handoff [lindex $point 1]
+                }
+            }
+            if {$at_handoff eq ""} {
+                fail "$pin $side $transition: no flat path at the hand-off load $handoff_point fF"
+            }
             if {$view eq "late"} {
-                set scale [dict get $derate cell late]
                 set shift [expr {[dict get $mean $related] - [dict get $reference $related max] + $guard}]
             } else {
-                set scale [dict get $derate cell early]
                 set shift [expr {[dict get $mean $related] - [dict get $reference $related min] - $guard}]
             }
-            set base [expr {$arrival($side) + $shift}]
-            return [lmap value $values {expr {$base + $scale * ($value - $at_load)}}]
+            set base [expr {$arrival($side) + $shift - $at_handoff}]
+            set replaced_index [lmap point $points {lindex $point 0}]
+            return [lmap point $points {expr {$base + [lindex $point 1]}}]
         }
         min_clock_tree_path -
         max_clock_tree_path {
@@ -199,6 +236,7 @@ foreach view {late early} {
     set related ""
     set table ""
     set index {}
+    set index_position ""
     set capacitance ""
     set counts {}
     foreach line $raw {
@@ -216,8 +254,10 @@ foreach view {late early} {
         } elseif {[regexp {^\s*capacitance : ([-0-9.]+);$} $line -> capacitance]} {
         } elseif {[regexp {^\s*(\w+)\((scalar|template_\d+)\) \{$} $line -> table]} {
             set index {}
-        } elseif {[regexp {^\s*index_1\("([^"]*)"\);$} $line -> numbers]} {
+            set index_position ""
+        } elseif {[regexp {^(\s*)index_1\("([^"]*)"\);$} $line -> index_indent numbers]} {
             set index [split [string map {" " ""} $numbers] ,]
+            set index_position [llength $text]
         } elseif {[regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent numbers]} {
             if {$type eq ""} {
                 fail "values outside a timing group at pin $pin"
@@ -228,7 +268,14 @@ foreach view {late early} {
                     fail "unparsed value '$value' at pin $pin"
                 }
             }
+            set replaced_index ""
             set line "${indent}values(\"[format_values [fold $view $pin $type $related $table $values]]\");"
+            if {$replaced_index ne ""} {
+                if {$index_position eq ""} {
+                    fail "no index of the table at pin $pin"
+                }
+                lset text $index_position "${index_indent}index_1(\"[format_values $replaced_index]\");"
+            }
         }
         lappend text $line
     }

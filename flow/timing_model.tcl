@@ -6,7 +6,7 @@
 # the flat layout gives under the hand-off constraints. write_timing_model
 # alone does not: it sets the constraints' derates aside, so its arcs carry no
 # on-chip variation, and each clock-to-output arc holds the longest path,
-# which then serves hold as well. The views are therefore written in two
+# which then serves hold as well. The views are therefore written in three
 # sessions of one corner and mode each (with several corners loaded, a fast
 # view takes slow delays):
 #
@@ -22,16 +22,21 @@
 #                aside anyway.
 #   1. The flat SDF is derated (flow/derate_sdf.py): early delays times the
 #      early derate, late ones times the late derate, the macros with their
-#      own factors, the wires from the ports without the driver's delay, and
-#      read back. The timer then gives each path the delays that the flat
+#      own factors, the wires from the ports less the top's own driver delay
+#      (flow/driver_probe.tcl), and read back. The timer then gives each path the delays that the flat
 #      sign-off gives it, and every arc that write_timing_model writes carries
 #      the block's on-chip variation: a setup arc the late data delay less the
 #      early clock latency, a hold arc the late clock latency less the early
 #      data delay.
 #   2. Each output's longest and shortest path from each clock is measured,
 #      and the ports bounded by a maximum delay that ignores clock latency.
-#   3. write_timing_model writes the raw view, and flow/fold_views.tcl writes
-#      the two views of the corner and mode from it:
+#   3. write_timing_model writes the raw view.
+#
+# SESSION=loads  The mode's constraints as signed off: each output's longest
+#                and shortest flat path at each load of its table.
+#
+# flow/fold_views.tcl then writes the two views of the corner and mode from
+# the raw one:
 #        late   serves setup: the clock-to-output arcs hold the longest path,
 #        early  serves hold:  the clock-to-output arcs hold the shortest path,
 #      both with the same setup and hold arcs. What is folded into which arc,
@@ -169,6 +174,84 @@ if {$session eq "flat"} {
 
     close $facts
     puts "timing_model: flat session of $mode at $corner written to $work"
+    exit
+}
+
+if {$session eq "loads"} {
+    # =========================================================================
+    # Loads session: each output's flat paths at the loads of its tables
+    # =========================================================================
+    # write_timing_model makes each clock-to-output table from the driving
+    # cell's delay alone, without the wire to the port, whose delay grows
+    # with the load too (run handoff_3: 4.65 ps optimistic at 20 fF). The
+    # flat paths are therefore measured at each load of the table, as the
+    # top counts it (the port's load plus the pin's own capacitance), and at
+    # the hand-off load. set_load drops a port net's wires once the
+    # parasitics have been used, so the parasitics are read again after each
+    # change of the loads.
+    read_constraints_without {} loads
+    hold_gate_enables
+
+    set file [open $work/raw.lib]
+    set text [read $file]
+    close $file
+    if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]*)"\);} \
+             $text -> numbers]} {
+        error "timing_model: no load template in the raw view"
+    }
+    set template [split [string map {" " ""} $numbers] ,]
+    set file [open $project_dir/constraints/$mode.sdc]
+    set constraints [read $file]
+    close $file
+    if {![regexp -line {^set_load ([0-9.]+) \[all_outputs\]$} $constraints -> handoff_load]} {
+        error "timing_model: no set_load of all outputs in the $mode constraints"
+    }
+    # Each output's own capacitance in the raw view, and its loads: the
+    # template's points at or above it, and the hand-off load
+    set loads {}
+    foreach {- name capacitance} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);} $text] {
+        set points [list [expr {$capacitance + $handoff_load}]]
+        foreach point $template {
+            if {$point >= $capacitance} {
+                lappend points $point
+            }
+        }
+        dict set loads $name [list $capacitance [lsort -real -unique $points]]
+    }
+    if {[dict size $loads] == 0} {
+        error "timing_model: no output pin in the raw view"
+    }
+    set count [tcl::mathfunc::max {*}[lmap {name entry} $loads {llength [lindex $entry 1]}]]
+
+    set facts [open $work/loads.txt w]
+    for {set step 0} {$step < $count} {incr step} {
+        dict for {name entry} $loads {
+            lassign $entry capacitance points
+            set point [lindex $points [expr {min($step, [llength $points] - 1)}]]
+            set_load -pin_load [expr {$point - $capacitance}] [get_ports $name]
+        }
+        read_spef $build_dir/final.spef
+        foreach side {max min} {
+            foreach transition {rise fall} {
+                foreach end [find_timing_paths -${transition}_to [all_outputs] -path_delay $side \
+                                 -group_path_count 100000 -endpoint_path_count 1] {
+                    set port [get_full_name [get_property $end endpoint]]
+                    if {![dict exists $loads $port]} {
+                        continue
+                    }
+                    set points [lindex [dict get $loads $port] 1]
+                    if {$step >= [llength $points]} {
+                        continue
+                    }
+                    puts $facts [format "load %s %s %s %s %.5f %s" $port \
+                        [get_name [get_property $end startpoint_clock]] $side $transition \
+                        [lindex $points $step] [ps [$end data_arrival_time]]]
+                }
+            }
+        }
+    }
+    close $facts
+    puts "timing_model: loads session of $mode at $corner written to $work"
     exit
 }
 
