@@ -93,7 +93,7 @@ clock-to-output arcs once more (run handoff_3: outputs 21 to 41 ps
 pessimistic in setup and 17 to 27 ps in hold at SS), while it leaves the
 setup and hold arcs, which are checks, as they are.
 
-``flow/timing_model.tcl`` writes each corner and mode in two sessions of
+``flow/timing_model.tcl`` writes each corner and mode in three sessions of
 its own (with several corners loaded, a fast view takes slow delays):
 
 - The flat session reads the final layout with the mode's constraints as
@@ -109,6 +109,11 @@ its own (with several corners loaded, a fast view takes slow delays):
   flat session's, which the session checks. ``write_timing_model`` writes
   the raw view, and the session measures each output's longest and
   shortest path and the resets' paths.
+- The loads session reads the mode's constraints as signed off and
+  measures each output's longest and shortest flat path at each load of
+  its table (the template's points at or above the pin's own capacitance,
+  and the hand-off load), reading the parasitics again after each change
+  of the loads.
 - ``flow/fold_views.tcl`` writes the late and early views from the raw one.
   The setup and hold arcs of the inputs keep the derated delays and take
   the difference between the reference register's arrival, from which the
@@ -116,9 +121,10 @@ its own (with several corners loaded, a fast view takes slow delays):
   from which the hand-off counts it. The resets' setup arcs become the
   port-to-register delay plus setup time, as the flat maximum delay bounds
   them with the clock latency ignored. The clock-to-output tables are
-  rebuilt around the hand-off load (5 fF and the pin's own capacitance):
-  there they hold the measured path of the view's side, and elsewhere they
-  follow the driving cell's slope, derated. Every value then moves by
+  rebuilt on the loads session's loads: at the hand-off load (5 fF and the
+  pin's own capacitance) they hold the model session's path of the view's
+  side, and at each other load that path plus the flat path's change from
+  the hand-off load. Every value then moves by
   0.05 ps in the pessimistic direction, to cover the roundings on the way.
 
 ``write_timing_model`` alone, as release 1.0 used it, sets the
@@ -129,17 +135,16 @@ which then serves hold too. Release 1.0's views were therefore up to
 58.1 ps optimistic at the inputs and 236.7 ps for hold at the ready
 outputs (run handoff_2).
 
-What the views do not cover: each clock-to-output table is exact at the
-hand-off load and follows the driving cell's slope away from it, without
-the port wire's own change with the load, so with a heavier load the late
-views are optimistic for output setup (run handoff_3, 20 fF on every
-output at SS: by up to 4.65 ps on ``fetch_data``, 2.78 ps on
-``stream_ready``; hold stays pessimistic), and the chip must keep that as
-margin or sign such outputs off flat; the driver delay taken off the
-input wires is that of the hand-off's driving cell (``BUFx2_ASAP7_75t_L``)
-into the pin's capacitance, so a chip driver of another strength sees the
-block's input wires slightly differently; and the views time the ports
-only, not the block's inside.
+What the views do not cover: the driver delay taken off the input wires
+is that of the hand-off's driving cell (``BUFx2_ASAP7_75t_L``) into the
+pin's capacitance, so a chip driver of another strength sees the block's
+input wires slightly differently; between the loads of a clock-to-output
+table the top interpolates linearly; and the views time the ports only,
+not the block's inside. Run handoff_3 read the views back at the hand-off
+load in both modes at the three corners, and at 20 fF on every output in
+func mode at SS and FF (0.04 to 0.08 ps worse than flat); with tables that
+followed the driving cell alone away from 5 fF, that probe had found the
+late views up to 4.65 ps optimistic for output setup at SS.
 
 2.3 Read-back
 -------------
@@ -445,10 +450,9 @@ The items below stand open for integration.
   figure that touches an SRAM macro rests on its typical-only view.
 * The shares of the 2% drop limit between the chip and the block are still
   to be set; the block alone takes 1.61% on VDD and 1.69% on VSS.
-* The Liberty views of release 1.1 bound the flat layout at the hand-off's
-  driver (``BUFx2_ASAP7_75t_L``) and load (5 fF); away from them the
-  clock-to-output tables follow the driving cell's slope alone, and a chip
-  driver of another strength sees the block's input wires slightly
+* The Liberty views of release 1.1 were read back with the hand-off's
+  driver (``BUFx2_ASAP7_75t_L``) only, at 5 fF and, in one probe, 20 fF; a
+  chip driver of another strength sees the block's input wires slightly
   differently (section 2.2). The top must set the derate of the block's
   cell to 1.0.
 * The GDS holds empty cells for the SRAM macros.

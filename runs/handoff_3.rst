@@ -5,23 +5,30 @@ handoff_3  -  Liberty views that bound the layout, read back
 1. Run
 ======
 
-In a clone of commit 7cb6b9e whose build folder is that of the release
-run signoff_7 (release 1.0's final layout), the following ran one after the
-other, long after signoff_7's sign-off checks had ended, beside the
-detailed route of another release run:
+In a clone whose build folder is that of the release run signoff_7
+(release 1.0's final layout), long after signoff_7's sign-off checks had
+ended, the views were written and read back twice:
 
 .. code-block:: text
 
+   at 7cb6b9e, beside the detailed route of run signoff_8:
    make -j 3 views VIEW_THREADS=2 THREADS=2               17:57 to 18:12
    make handoff handoff-check handoff-check-fails handoff-sdc-fails \
         clock-insertion THREADS=2 READBACK_JOBS=3          266 s, exit 0
 
-The flow's stage stamps were recomputed first and none changed, so no stage
-of the layout ran again. The hand-off SDCs and the clock-insertion report
-were up to date against their inputs and were not written again: they are
-handoff_2's, from the same layout and the same scripts. Before the run the
-clone's files were given one old date, since a fresh checkout is newer than
-the build's GDS, LEF and SPEF, whose rules go by date.
+   at aa361ed (clock-to-output tables on flat paths at each load), alone:
+   make -j 6 views VIEW_THREADS=2 THREADS=2               1,231 s, exit 0
+   make handoff handoff-check handoff-check-fails handoff-sdc-fails \
+        clock-insertion THREADS=2 READBACK_JOBS=6          157 s, exit 0
+
+The results below are those of the second run, at aa361ed; the first gave
+the same read-back table at the hand-off load. The flow's stage stamps were
+recomputed first and none changed, so no stage of the layout ran again.
+The hand-off SDCs and the clock-insertion report were up to date against
+their inputs and were not written again: they are handoff_2's, from the
+same layout and the same scripts. Before the first run the clone's files
+were given one old date, since a fresh checkout is newer than the build's
+GDS, LEF and SPEF, whose rules go by date.
 
 2. Method
 =========
@@ -82,6 +89,13 @@ flat session with and without ``set_load``          parasitics' first use drops
 Output tables rebuilt at the hand-off load from     +0.01 ps, 16 of 156 checks
 the flat session's delays with the load in          (roundings)
 A guard of 0.05 ps in the pessimistic direction     -0.04 to -0.06 ps, all checks
+(7cb6b9e)
+The same, read back at 20 fF on every output        +4.65 ps (fetch_out setup):
+                                                    away from 5 fF the tables
+                                                    followed the driving cell
+                                                    alone
+Output tables on flat paths measured at each load   -0.04 to -0.06 ps at 5 fF;
+of the table, in a third session (aa361ed)          -0.04 to -0.08 ps at 20 fF
 =================================================== =============================
 
 3. Results
@@ -91,9 +105,9 @@ A guard of 0.05 ps in the pessimistic direction     -0.04 to -0.06 ps, all check
 Target                     Result   Detail
 ========================== ======== ==================================================
 ``views``                  pass     12 Liberty views (late and early, func and shift,
-                                    SS, TT and FF); in every model session all 401,399
-                                    cell and 267,513 wire delays were annotated from
-                                    the derated delays
+                                    SS, TT and FF), 18 sessions; in every model
+                                    session all 401,399 cell and 267,513 wire delays
+                                    were annotated from the derated delays
 ``handoff``                pass     18 views in ``build/torne_sas/handoff``
 ``handoff-check``          pass     every view read, every pin matched, and every
                                     port group's setup and hold slack in both modes
@@ -146,10 +160,10 @@ optimistic for setup too.
 - The views time the ports only. A chip driver other than the hand-off's
   ``BUFx2_ASAP7_75t_L`` was not read back.
 - One probe read the views back at another load: 20 fF on every output in
-  the flat constraints and in the hand-off constraints, func mode at SS
-  (the rest as in section 1). The clock-to-output tables follow the driving
-  cell's slope away from 5 fF, without the port wire's own change with the
-  load, and the late views came out optimistic for output setup:
+  the flat constraints and in the hand-off constraints, func mode at SS and
+  FF (the rest as in section 1). With the tables of 7cb6b9e, which followed
+  the driving cell's slope away from 5 fF, the late views were optimistic
+  for output setup at SS:
 
   .. code-block:: text
 
@@ -157,11 +171,9 @@ optimistic for setup too.
      fetch_out          -16.53  -21.18   +4.65      140.47  141.68   -1.21
      stream_out          23.30   20.52   +2.78      159.56  161.91   -2.35
      query_out           31.93   30.91   +1.02      169.28  170.24   -0.96
-     scan_out_ring     4585.27 4584.52   +0.75      330.86  331.52   -0.66
-     ring_out          4692.16 4691.46   +0.70      169.75  172.32   -2.57
-     scan_out_core      138.27  137.60   +0.67      129.04  129.67   -0.63
 
-  The views bound the layout at the hand-off's 5 fF only; with a heavier
-  output load the chip must keep the difference as margin or sign the
-  outputs off flat (integration notes, section 2.2). The inputs did not
-  change (-0.05 ps).
+  With the tables of aa361ed every group at 20 fF read 0.04 to 0.08 ps
+  worse than flat at SS and at FF (``fetch_out`` at SS: -21.25 against
+  -21.18 ps in setup, 141.61 against 141.68 ps in hold). Between the
+  tables' loads the top interpolates linearly; other loads than 5 and
+  20 fF, TT, and shift mode were not read back at another load.

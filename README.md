@@ -18,16 +18,14 @@ code macros tall, the four codebook macros in the north-west corner), the
 standard-cell area below and east of them. Earlier pictures are in
 `runs/images` under their runs' names.
 
-**Release 1.1** is prepared at commit bbb817e and not yet released: it keeps
+**Release 1.1** is prepared at commit aa361ed and not yet released: it keeps
 release 1.0's RTL, constraints, floorplan and every flow stage, so its
 layout is release 1.0's, and replaces the Liberty views by a late (setup)
 and an early (hold) view of each mode at SS, TT and FF that bound the
 layout's port timing. Run handoff_3 built and read back these views on
-signoff_7's final layout at commit 7cb6b9e: every port group's slack 0.04
-to 0.06 ps worse than flat, in both modes at the three corners
-(runs/handoff_3.rst); the two later code commits hold shift mode's clock
-gates open through one procedure, whose shift views at SS came out byte
-for byte the same, and change a comment. Its own
+signoff_7's final layout at commit aa361ed: every port group's slack 0.04
+to 0.06 ps worse than flat, in both modes at the three corners, and 0.04
+to 0.08 ps worse at a 20 fF output load (runs/handoff_3.rst). Its own
 `make signoff` has no verdict yet: run signoff_8, a clean `make signoff`
 whose build was to carry the views' read-back, was ended in detailed route
 by the kernel's out-of-memory killer when a CI run was started beside it
@@ -69,7 +67,7 @@ are the command's on its final database.
 | Power | (no limit) | 80.9 mW on the workload at TT | signoff_7 |
 | Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_7; ci_16, 657e311 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20); the three survivors are taken by proofs that pass | runs/mutants.rst, 945d75a; ad08508 |
-| Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built from signoff_7's final layout and read back in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_3, 7cb6b9e |
+| Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built from signoff_7's final layout and read back in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_3, aa361ed |
 
 ## Status
 
@@ -118,14 +116,12 @@ Open:
   estimate, over the specification's 30 ps, and 27.4 ps at sign-off; three
   ways of lifting late registers up the tree spread them further
   (runs/cts_4.rst).
-- The Liberty views bound the flat layout at the hand-off's driver and
-  load only: away from the 5 fF load the clock-to-output tables follow the
-  driving cell's slope without the port wire's change (at 20 fF the late
-  views read output setup up to 4.65 ps better than flat, runs/handoff_3.rst,
-  section 4), and the driver
-  delay taken off the input wires is that of `BUFx2_ASAP7_75t_L` into the
-  pin's capacitance (doc/integration.rst, section 2.2). The top must set
-  the derate of the block's cell to 1.0.
+- The Liberty views were read back with the hand-off's driver only: the
+  driver delay taken off the input wires is that of `BUFx2_ASAP7_75t_L`
+  into the pin's capacitance, so a chip driver of another strength sees
+  the block's input wires slightly differently; loads other than 5 and
+  20 fF were not read back (doc/integration.rst, section 2.2). The top must
+  set the derate of the block's cell to 1.0.
 - The ECO's path is chosen by a wall-clock limit (`ECO_TIME_LIMIT`, 30
   minutes): on a faster machine the first attempt over the old wires could
   end before the limit, and the same commit would then give another
@@ -147,7 +143,8 @@ run signoff_8, it took the memory that route needed (runs/signoff_8.rst).
 `make signoff` rebuilds every result from a clean checkout (synthesis,
 placement, clock tree, routing, the timing ECO, the Vt recovery, fill, GDS,
 LEF, SPEF, and a late and an early Liberty view of each mode at three
-corners, six sessions side by side), then runs `signoff run
+corners, the six corner and mode chains side by side, 1,231 s in run
+handoff_3), then runs `signoff run
 signoff/torne_sas.toml --record` and the project's own scripts side by side,
 whatever each gives, and fails at the end if any failed; the results are in
 `build/signoff/logs`. `make handoff` then copies the views into
