@@ -35,6 +35,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 OPENROAD  := env BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
              openroad -no_init -no_splash -threads $(THREADS) -exit
 
+.PHONY: views-unit
 .PHONY: all flow synth floorplan place cts groute droute eco vt final views reports signoff signoff-checks ci ci-signoff ci-flow check-floorplan check-floorplan-fails check-constraints-fails early clean-flow FORCE
 
 all: flow
@@ -331,8 +332,13 @@ ci-signoff:
 	    failed = [name for name, check in checks.items() if check["status"] not in ("pass", "n/a")]; \
 	    sys.exit("ci: failed groups " + " ".join(failed) if failed else 0)' $(SIGNOFF_CI)/report.json
 
+# The views' generators on small inputs, good and broken (seconds)
+views-unit:
+	PYTHON_EXE=$(PYTHON_EXE) tests/cases/views/run.sh build/views_unit
+
 ci:
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory views-unit && \
 	$(MAKE) --no-print-directory ci-signoff && \
 	$(MAKE) --no-print-directory ci-flow && \
 	scripts/four_state/run.sh && \

@@ -131,7 +131,9 @@ The timing of this block is its own flat timing, since there is one level.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+The test command is `make ci`, which `.ci/run` calls. It runs the views'
+generators on small inputs, good and broken (`make views-unit`,
+tests/cases/views), the sign-off
 command on the function checks (lock, design, bench, coverage, mutants), the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
