@@ -66,9 +66,11 @@ handoff-check: $(REPORTS)/readback/table.txt
 # are optimistic against the flat layout. Each case copies the flat session's
 # results of make handoff-check at SS in func mode and reads its own views:
 # - lost_port:  the late and early views with query_valid renamed,
-# - release_1_0: release 1.0's view for both sides, write_timing_model on
-#   plain delays (the model session's plain.lib, which the same command
-#   writes the same way), whose arcs lack the derates.
+# - release_1_0: a view made as release 1.0's were, write_timing_model alone
+#   on plain delays, for both sides: the model session's plain.lib, written
+#   from the constraints without driving cells and loads (release 1.0 kept
+#   the load, which moves the clock-to-output tables by some 18 ps at SS),
+#   whose arcs lack the derates.
 READBACK_FAULT := $(BUILD)/readback_fault
 FAULT_VIEW     := torne_sas_func_slow
 
