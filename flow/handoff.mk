@@ -66,17 +66,15 @@ handoff-check: $(REPORTS)/readback/table.txt
 # are optimistic against the flat layout. Each case copies the flat session's
 # results of make handoff-check at SS in func mode and reads its own views:
 # - lost_port:  the late and early views with query_valid renamed,
-# - release_1_0: a view made as release 1.0's were, write_timing_model alone
-#   on plain delays, for both sides: the model session's plain.lib, written
-#   from the constraints without driving cells and loads (release 1.0 kept
-#   the load, which moves the clock-to-output tables by some 18 ps at SS),
-#   whose arcs lack the derates.
-READBACK_FAULT := $(BUILD)/readback_fault
-FAULT_VIEW     := torne_sas_func_slow
+# - release_1_0: release 1.0's slow view for both sides, as run signoff_7
+#   wrote it (tests/cases/handoff), write_timing_model alone on plain
+#   delays, whose arcs lack the derates.
+READBACK_FAULT    := $(BUILD)/readback_fault
+FAULT_VIEW        := torne_sas_func_slow
+RELEASE_1_0_VIEW  := tests/cases/handoff/torne_sas_slow_release_1_0.lib
 
-handoff-check-fails: $(HANDOFF_VIEWS)
+handoff-check-fails: $(HANDOFF_VIEWS) $(RELEASE_1_0_VIEW)
 	@test -f $(REPORTS)/readback/flat_func_slow.txt || { echo "handoff-check-fails: no flat result, run make handoff-check first"; exit 1; }
-	@test -f $(BUILD)/views/func_slow/plain.lib || { echo "handoff-check-fails: no plain view of func at SS"; exit 1; }
 	rm -rf $(READBACK_FAULT)
 	for case in lost_port release_1_0; do \
 	    dir=$(READBACK_FAULT)/$$case; \
@@ -87,7 +85,7 @@ handoff-check-fails: $(HANDOFF_VIEWS)
 	        if [ $$case = lost_port ]; then \
 	            sed 's/pin("query_valid")/pin("query_enable")/' $(HANDOFF)/$(FAULT_VIEW)_$$side.lib; \
 	        else \
-	            sed 's/^library (torne_sas_plain) {/library ($(FAULT_VIEW)_'$$side') {/' $(BUILD)/views/func_slow/plain.lib; \
+	            sed 's/^library (torne_sas_slow) {/library ($(FAULT_VIEW)_'$$side') {/' $(RELEASE_1_0_VIEW); \
 	        fi > $$dir/handoff/$(FAULT_VIEW)_$$side.lib || exit 1; \
 	    done; \
 	    env BUILD_DIR=$$dir FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SESSION=liberty CORNER=slow MODE=func \
