@@ -173,9 +173,9 @@ the reverse, when a port falls in no group, when a group is timed in one
 view only, when a view's slack is better than flat (a difference under the
 table's 0.01 ps counts as none) and when it is worse by over 10 ps. ``make
 handoff-check-fails`` feeds it two broken cases at SS in func mode: the
-views with ``query_valid`` renamed, and a view made as release 1.0's were
-(``write_timing_model`` alone on plain delays) for both sides. It fails on
-each.
+views with ``query_valid`` renamed, and release 1.0's slow view (plain
+``write_timing_model``, kept in ``tests/cases/handoff``) for both sides. It
+fails on each.
 
 In shift mode ``scan_en`` holds every clock gate's test enable at 1, and
 OpenSTA then passes no edge through an ICG cell, so every register behind a

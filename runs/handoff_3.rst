@@ -115,11 +115,11 @@ Target                     Result   Detail
                                     (156 checks: 17 at -0.04, 120 at -0.05, 13 at
                                     -0.06; the resets have no hold check)
 ``handoff-check-fails``    pass     the read-back failed on the views with
-                                    ``query_valid`` renamed, and on a view made as
-                                    release 1.0's were (``write_timing_model`` alone,
-                                    the model session's ``plain.lib``), optimistic in
-                                    24 of 25 checks at SS, by up to 257.0 ps
-                                    (``query_out`` hold)
+                                    ``query_valid`` renamed, and on release 1.0's
+                                    slow view (signoff_7's file, committed in
+                                    ``tests/cases/handoff``), optimistic in 24 of 25
+                                    checks at SS, by up to 275.0 ps (``query_out``
+                                    hold); this case ran at 91cc384
 ``handoff-sdc-fails``      pass     each of the four broken SDCs failed the check
 ``clock-insertion``        not run  up to date (handoff_2's report)
 ========================== ======== ==================================================
@@ -148,13 +148,9 @@ handoff_2) and after (this run), view against flat:
 The full table of both modes at the three corners is
 ``build/torne_sas/reports/readback/table.txt``; at TT and FF and in shift
 mode every difference lies between -0.04 and -0.06 ps as well. In the
-failing case, the view made as release 1.0's were is read as the new views
-are, with the derate of the block's cell at 1.0, so its clock-to-output
-arcs are optimistic for setup too. It is not release 1.0's own file:
-``plain.lib`` is written from the constraints without their output load,
-which release 1.0's views kept, and its clock-to-output tables lie about
-18 ps below theirs at SS (``fetch_valid``: 761.7 against 780.2 ps at
-1.44 fF).
+failing case, release 1.0's view is read as the new views are, with the
+derate of the block's cell at 1.0, so its clock-to-output arcs are
+optimistic for setup too.
 
 4. What was not run
 ===================

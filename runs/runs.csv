@@ -49,6 +49,6 @@ irprobe2,IR probe on a final layout,8,102886,18507,77,15669,225.56 x 161.46,62.8
 ci_15,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 4310a60 (grid change in the channels; two-attempt ECO; empty pending list) with THREADS=4 beside the release run signoff_7: .ci/run passed in 1685 s
 signoff_7,release,8,102983,18507,77,15676,225.56 x 161.46,62.85,0.2,0.0,1.9,0,0,make signoff THREADS=8 from a clean clone of 4310a60 (channel straps on M9 and M5; two-attempt ECO); stopped by the ECO recipe's time-limit status and continued at d105ce5 (attempt 2 by hand; make flow final views; make signoff-checks): SIGNOFF PASS (28 groups); setup +0.24 ps at SS and hold +1.92 ps at FF by the command; IR VDD 1.61% VSS 1.69%; Vt SLVT 1.8% RVT 72.3%; TT leakage 1306.74 -> 1127.89 uW; the command's timing groups pass on 12_eco (pre_vt); every own script passes; signoff run --release on the same build: SIGNOFF PASS (29 groups)
 handoff_2,hand-off views on the final layout,8,102983,18507,77,15676,225.56 x 161.46,62.85,,,,,,make handoff handoff-check clock-insertion THREADS=3 on signoff_7's final layout at d105ce5: 9 views; both SDCs pass their check; read-back passes in both modes at SS TT FF (Liberty up to 58.1 ps optimistic at the inputs); core_clk insertion 415.8/303.7/239.9 ps at SS/TT/FF; port registers within 27.4 ps
-handoff_3,hand-off views on the final layout,8,102983,18507,77,15676,225.56 x 161.46,62.85,,,,,,make -j 6 views then make handoff handoff-check handoff-check-fails handoff-sdc-fails clock-insertion on signoff_7's final layout at aa361ed (first at 7cb6b9e with -j 3): a late and an early Liberty view of each mode at SS TT FF (derated flat delays; the top's driver off the port wires; reset arcs without latency; output tables on flat paths at each table load; reference arrivals folded in; 0.05 ps guard); read-back passes with the new bounds: every group 0.04 to 0.06 ps worse than flat in both modes at the three corners; at 20 fF on every output (func SS and FF) 0.04 to 0.08 ps worse; handoff-check-fails fails on a lost port and on release 1.0's view (up to 257.0 ps optimistic); SDCs and clock insertion not rewritten (up to date)
+handoff_3,hand-off views on the final layout,8,102983,18507,77,15676,225.56 x 161.46,62.85,,,,,,make -j 6 views then make handoff handoff-check handoff-check-fails handoff-sdc-fails clock-insertion on signoff_7's final layout at aa361ed (first at 7cb6b9e with -j 3): a late and an early Liberty view of each mode at SS TT FF (derated flat delays; the top's driver off the port wires; reset arcs without latency; output tables on flat paths at each table load; reference arrivals folded in; 0.05 ps guard); read-back passes with the new bounds: every group 0.04 to 0.06 ps worse than flat in both modes at the three corners; at 20 fF on every output (func SS and FF) 0.04 to 0.08 ps worse; handoff-check-fails fails on a lost port and on release 1.0's own slow view (up to 275.0 ps optimistic); SDCs and clock insertion not rewritten (up to date)
 signoff_8,release (ended in detailed route),8,,,77,,225.56 x 161.46,,,,,0,not run,make signoff THREADS=8 with an empty HOME from a clean clone of 8fa242d: synthesis to global route as signoff_7 (global route 2938 s; no overflow); the kernel's out-of-memory killer ended the detailed route 55 min in (34.2 GB resident) when ci_16 ran two 6.8 GB Yosys processes beside it; no verdict
 ci_16,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 657e311 (late and early Liberty views; read-back bounds) with THREADS=4: .ci/run passed in 1872 s; started beside signoff_8's detailed route and took the memory it needed
