@@ -75,7 +75,7 @@ RTL is frozen at commit 3b04280: after it, an RTL change needs a reason from
 a report, a review or a failing test. The outline frozen with it is set by
 the floorplan script as it stands.
 
-The design is signed off. Release run signoff_7 gave SIGNOFF PASS on all 28
+Release 1.0 is signed off. Release run signoff_7 gave SIGNOFF PASS on all 28
 groups of the sign-off command that apply, and every own script passed:
 scan shift through all 16 chains of the final netlist, four-state reset on
 RTL and final netlist, the floorplan and scan check, utilization, Vt counts
