@@ -52,3 +52,4 @@ handoff_2,hand-off views on the final layout,8,102983,18507,77,15676,225.56 x 16
 handoff_3,hand-off views on the final layout,8,102983,18507,77,15676,225.56 x 161.46,62.85,,,,,,make -j 6 views then make handoff handoff-check handoff-check-fails handoff-sdc-fails clock-insertion on signoff_7's final layout at aa361ed (first at 7cb6b9e with -j 3): a late and an early Liberty view of each mode at SS TT FF (derated flat delays; the top's driver off the port wires; reset arcs without latency; output tables on flat paths at each table load; reference arrivals folded in; 0.05 ps guard); read-back passes with the new bounds: every group 0.04 to 0.06 ps worse than flat in both modes at the three corners; at 20 fF on every output (func SS and FF) 0.04 to 0.08 ps worse; handoff-check-fails fails on a lost port and on release 1.0's own slow view (up to 275.0 ps optimistic); SDCs and clock insertion not rewritten (up to date)
 signoff_8,release (ended in detailed route),8,,,77,,225.56 x 161.46,,,,,0,not run,make signoff THREADS=8 with an empty HOME from a clean clone of 8fa242d: synthesis to global route as signoff_7 (global route 2938 s; no overflow); the kernel's out-of-memory killer ended the detailed route 55 min in (34.2 GB resident) when ci_16 ran two 6.8 GB Yosys processes beside it; no verdict
 ci_16,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 657e311 (late and early Liberty views; read-back bounds) with THREADS=4: .ci/run passed in 1872 s; started beside signoff_8's detailed route and took the memory it needed
+ci_18,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at f54881b (views-unit first; late and early Liberty views) with THREADS=4: .ci/run passed in 1612 s

@@ -65,7 +65,7 @@ are the command's on its final database.
 | Vt mix | SLVT at most 28%, RVT at least 32% | SLVT 1.8%, RVT 72.3%, LVT 26.0% after the Vt recovery | signoff_7 |
 | Leakage at TT | reported before and after the Vt recovery | 1,306.74 uW before, 1,127.89 uW after | signoff_7 |
 | Power | (no limit) | 80.9 mW on the workload at TT | signoff_7 |
-| Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_7; ci_16, 657e311 |
+| Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_7; ci_18, f54881b |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20); the three survivors are taken by proofs that pass | runs/mutants.rst, 945d75a; ad08508 |
 | Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built from signoff_7's final layout and read back in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_3, aa361ed |
 
@@ -138,9 +138,11 @@ command on the function checks (lock, design, bench, coverage, mutants), the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
-with an empty HOME at commit 657e311 (run ci_16, 31 minutes, with the new
-views' scripts), on four threads; started beside the detailed route of
-run signoff_8, it took the memory that route needed (runs/signoff_8.rst).
+with an empty HOME at commit f54881b (run ci_18, 27 minutes, with `make
+views-unit`) on four threads. The later commits change the hand-off
+fault case, records and documents, which CI does not run. Run ci_16 (at
+657e311) was started beside the detailed route of run signoff_8 and took
+the memory that route needed (runs/signoff_8.rst).
 
 `make signoff` rebuilds every result from a clean checkout (synthesis,
 placement, clock tree, routing, the timing ECO, the Vt recovery, fill, GDS,
