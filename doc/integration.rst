@@ -142,7 +142,8 @@ input wires slightly differently; between the loads of a clock-to-output
 table the top interpolates linearly; and the views time the ports only,
 not the block's inside. Run handoff_3 read the views back at the hand-off
 load in both modes at the three corners, and at 20 fF on every output in
-func mode at SS and FF (0.04 to 0.08 ps worse than flat); with tables that
+func mode at SS, TT and FF and shift mode at SS and FF (0.04 to 0.08 ps
+worse than flat); with tables that
 followed the driving cell alone away from 5 fF, that probe had found the
 late views up to 4.65 ps optimistic for output setup at SS.
 

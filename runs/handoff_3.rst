@@ -162,8 +162,8 @@ optimistic for setup too.
 - The views time the ports only. A chip driver other than the hand-off's
   ``BUFx2_ASAP7_75t_L`` was not read back.
 - One probe read the views back at another load: 20 fF on every output in
-  the flat constraints and in the hand-off constraints, func mode at SS and
-  FF (the rest as in section 1). With the tables of 7cb6b9e, which followed
+  the flat constraints and in the hand-off constraints, func mode at SS, TT
+  and FF and shift mode at SS and FF (the rest as in section 1). With the tables of 7cb6b9e, which followed
   the driving cell's slope away from 5 fF, the late views were optimistic
   for output setup at SS:
 
@@ -175,7 +175,7 @@ optimistic for setup too.
      query_out           31.93   30.91   +1.02      169.28  170.24   -0.96
 
   With the tables of aa361ed every group at 20 fF read 0.04 to 0.08 ps
-  worse than flat at SS and at FF (``fetch_out`` at SS: -21.25 against
-  -21.18 ps in setup, 141.61 against 141.68 ps in hold). Between the
-  tables' loads the top interpolates linearly; other loads than 5 and
-  20 fF, TT, and shift mode were not read back at another load.
+  worse than flat in each of the five (``fetch_out`` in func at SS: -21.25
+  against -21.18 ps in setup, 141.61 against 141.68 ps in hold). Between
+  the tables' loads the top interpolates linearly; loads other than 5 and
+  20 fF, and shift mode at TT, were not read back at another load.

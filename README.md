@@ -25,7 +25,8 @@ and an early (hold) view of each mode at SS, TT and FF that bound the
 layout's port timing. Run handoff_3 built and read back these views on
 signoff_7's final layout at commit aa361ed: every port group's slack 0.04
 to 0.06 ps worse than flat, in both modes at the three corners, and 0.04
-to 0.08 ps worse at a 20 fF output load (runs/handoff_3.rst). Its own
+to 0.08 ps worse at a 20 fF output load in five of the six corners and
+modes (runs/handoff_3.rst). Its own
 `make signoff` has no verdict yet: run signoff_8, a clean `make signoff`
 whose build was to carry the views' read-back, was ended in detailed route
 by the kernel's out-of-memory killer when a CI run was started beside it
