@@ -18,12 +18,14 @@ code macros tall, the four codebook macros in the north-west corner), the
 standard-cell area below and east of them. Earlier pictures are in
 `runs/images` under their runs' names.
 
-**Release 1.1** is prepared at commit aa361ed and not yet released: it keeps
+**Release 1.1** is prepared at commit 91cc384 and not yet released: it keeps
 release 1.0's RTL, constraints, floorplan and every flow stage, so its
 layout is release 1.0's, and replaces the Liberty views by a late (setup)
 and an early (hold) view of each mode at SS, TT and FF that bound the
 layout's port timing. Run handoff_3 built and read back these views on
-signoff_7's final layout at commit aa361ed: every port group's slack 0.04
+signoff_7's final layout at commit aa361ed, whose views' scripts 91cc384
+keeps (the later code commits add `make views-unit` and read release 1.0's
+own view in the fault case): every port group's slack 0.04
 to 0.06 ps worse than flat, in both modes at the three corners, and 0.04
 to 0.08 ps worse at a 20 fF output load in five of the six corners and
 modes (runs/handoff_3.rst). Its own
