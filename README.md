@@ -99,10 +99,10 @@ a4e5068 took from 2.009% to 1.61% on VDD (runs/ir_probe.rst).
 
 Open:
 
-- Release 1.1 has no `make signoff` verdict: no clean, uninterrupted
-  `make signoff` of its commit has run, and its views have not been read
-  back on such a build (signoff_8 ended in detailed route, out of memory,
-  runs/signoff_8.rst). Nothing of more than a few GB, `make ci` included,
+- Release 1.1 has no `make signoff` verdict yet: signoff_8 ended in
+  detailed route, out of memory (runs/signoff_8.rst); signoff_9, a clean
+  `make signoff` of 62a9391, had passed its ECO with signoff_7's figures
+  and was in its Vt recovery when this was written (runs/signoff_9.rst). Nothing of more than a few GB, `make ci` included,
   may run beside a detailed route of this block (34 to 38 GB).
 - Setup at SS closes by 0.24 ps and hold at FF by 1.92 ps; nothing is left
   for a later change.
