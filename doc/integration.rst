@@ -13,8 +13,9 @@ attention cluster. The ports and every rule seen at them are given in the
 TORNE-SAS interface, and the design behind them in the TORNE-SAS
 specification.
 
-The block is signed off by release run signoff_7 (release 1.0). Release
-1.1 keeps that layout and replaces the Liberty views (section 2.2). The
+The block is signed off by release run signoff_9 (release 1.1), whose
+clean ``make signoff`` gave release run signoff_7's layout (release 1.0)
+again; release 1.1 replaces release 1.0's Liberty views (section 2.2). The
 open items are listed in section 12.
 
 2 Views
@@ -186,7 +187,8 @@ clock then passes each gate's ``CLK`` to ``GCLK`` arc as it does through a
 gate held open, and the registers behind it are timed.
 
 Run handoff_3 wrote the views of signoff_7's final layout and read them
-back. Every port group's setup and hold slack in both modes at SS, TT and
+back; run handoff_4 read back the same views, written by release 1.1's own
+``make signoff`` (signoff_9), on that build, with the same table. Every port group's setup and hold slack in both modes at SS, TT and
 FF came out 0.04 to 0.06 ps worse than flat, the 0.05 ps guard and the
 roundings. The worst slacks of the functional mode are listed below,
 setup at SS and hold at FF, for release 1.0's view (handoff_2), the views
@@ -447,7 +449,8 @@ until the memories' own layouts are merged.
 
 The items below stand open for integration.
 
-* The block is signed off by run signoff_7 (SIGNOFF PASS), with no margin
+* The block is signed off by runs signoff_9 and signoff_7 on one layout
+  (SIGNOFF PASS), with no margin
   left on setup at SS (+0.24 ps) and 1.92 ps of hold at FF. Every timing
   figure that touches an SRAM macro rests on its typical-only view.
 * The shares of the 2% drop limit between the chip and the block are still

@@ -53,3 +53,5 @@ handoff_3,hand-off views on the final layout,8,102983,18507,77,15676,225.56 x 16
 signoff_8,release (ended in detailed route),8,,,77,,225.56 x 161.46,,,,,0,not run,make signoff THREADS=8 with an empty HOME from a clean clone of 8fa242d: synthesis to global route as signoff_7 (global route 2938 s; no overflow); the kernel's out-of-memory killer ended the detailed route 55 min in (34.2 GB resident) when ci_16 ran two 6.8 GB Yosys processes beside it; no verdict
 ci_16,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 657e311 (late and early Liberty views; read-back bounds) with THREADS=4: .ci/run passed in 1872 s; started beside signoff_8's detailed route and took the memory it needed
 ci_18,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at f54881b (views-unit first; late and early Liberty views) with THREADS=4: .ci/run passed in 1612 s
+signoff_9,release,8,102983,18507,77,15676,225.56 x 161.46,62.85,0.2,0.0,1.9,0,0,make signoff THREADS=8 with an empty HOME from a clean clone of 62a9391 (release 1.1) uninterrupted 21:12 to 03:51 (6 h 39 min) exit 0: SIGNOFF PASS (28 groups) and every own script passes; ECO attempt 1 stopped at its 30-minute limit and attempt 2 routed along the guides (6675 s); final DEF and netlist byte-identical to signoff_7's and the sign-off report equal in every check; runs/signoff.csv unchanged by --record; signoff run --release not run
+handoff_4,hand-off views on the release build,8,102983,18507,77,15676,225.56 x 161.46,62.85,,,,,,make handoff handoff-check handoff-check-fails handoff-sdc-fails clock-insertion THREADS=8 READBACK_JOBS=6 on signoff_9's build at 62a9391 after its checks: 12 Liberty views from make signoff byte-identical to handoff_3's; read-back passes with every group 0.04 to 0.06 ps worse than flat in both modes at SS TT FF (table line for line handoff_3's); handoff-check-fails fails on a lost port and on release 1.0's slow view (up to 275.02 ps optimistic); SDCs written again and checked; clock insertion 415.8/303.7/239.9 ps at SS/TT/FF and port registers within 27.4 ps (handoff_2's report line for line); exit 0 in 833 s

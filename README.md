@@ -11,28 +11,27 @@ as one ASAP7 macro, `torne_sas`, at 1.125 GHz with eight SRAM macros.
 
 **Release 1.0** is commit d105ce5, built by the release run signoff_7 and
 signed off by it: **SIGNOFF PASS**, on the release bars too
-(runs/signoff_7.rst). It is the signed-off release. The picture shows
-signoff_7's final layout, drawn from its GDS by `scripts/gds_image.py` with
+(runs/signoff_7.rst); release 1.1 replaces its Liberty views. The picture
+shows signoff_7's final layout, which is also signoff_9's, drawn from its GDS by `scripts/gds_image.py` with
 M2 to M7 in colour: the eight SRAM macros along the north edge (the four
 code macros tall, the four codebook macros in the north-west corner), the
 standard-cell area below and east of them. Earlier pictures are in
 `runs/images` under their runs' names.
 
-**Release 1.1** is prepared at commit 91cc384 and not yet released: it keeps
-release 1.0's RTL, constraints, floorplan and every flow stage, so its
-layout is release 1.0's, and replaces the Liberty views by a late (setup)
-and an early (hold) view of each mode at SS, TT and FF that bound the
-layout's port timing. Run handoff_3 built and read back these views on
-signoff_7's final layout at commit aa361ed, whose views' scripts 91cc384
-keeps (the later code commits add `make views-unit` and read release 1.0's
-own view in the fault case): every port group's slack 0.04
-to 0.06 ps worse than flat, in both modes at the three corners, and 0.04
-to 0.08 ps worse at a 20 fF output load in five of the six corners and
-modes (runs/handoff_3.rst). Its own
-`make signoff` has no verdict yet: run signoff_8, a clean `make signoff`
-whose build was to carry the views' read-back, was ended in detailed route
-by the kernel's out-of-memory killer when a CI run was started beside it
-(runs/signoff_8.rst).
+**Release 1.1** is commit 62a9391, built by the release run signoff_9 and
+signed off by it: **SIGNOFF PASS**, from a clean checkout in one
+uninterrupted `make signoff THREADS=8` with an empty HOME, every own script
+passing (runs/signoff_9.rst). It is the signed-off release. It keeps
+release 1.0's RTL, constraints, floorplan and every flow stage: signoff_9's
+final DEF and netlist are signoff_7's byte for byte, and the sign-off
+command's report equals signoff_7's in every check, so the figures below
+hold for both releases. It replaces the Liberty views by a late (setup) and
+an early (hold) view of each mode at SS, TT and FF that bound the layout's
+port timing. Run handoff_4 wrote the hand-off on signoff_9's build after
+its checks had ended and read the views back: pass, every port group 0.04 to 0.06 ps worse than flat in both modes at SS, TT and FF, the same table as handoff_3 on signoff_7's layout, and the read-back fails on release 1.0's view
+(runs/handoff_4.rst; the method and the 20 fF probe are in
+runs/handoff_3.rst). The release bars (`signoff run --release`) were run
+on release 1.0's build and not on release 1.1's.
 
 ## Targets and results
 
@@ -44,7 +43,10 @@ a clean clone of commit 4310a60; it stopped in its ECO on a fault of the
 make recipe, and went on at d105ce5, which fixes that recipe, with the
 ECO's second route attempt started by hand and then `make flow final views`
 and `make signoff-checks` (runs/signoff_7.rst, section 6). Sign-off figures
-are the command's on its final database.
+are the command's on its final database. Run signoff_9, release 1.1's clean
+`make signoff` of 62a9391, gave the same layout and the same sign-off
+report (runs/signoff_9.rst), so each signoff_7 figure below is signoff_9's
+as well.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -70,7 +72,7 @@ are the command's on its final database.
 | Power | (no limit) | 80.9 mW on the workload at TT | signoff_7 |
 | Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_7; ci_18, f54881b |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20); the three survivors are taken by proofs that pass | runs/mutants.rst, 945d75a; ad08508 |
-| Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built from signoff_7's final layout and read back in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_3, aa361ed |
+| Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built by release 1.1's `make signoff` and read back on its build in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_4, 62a9391; handoff_3, aa361ed |
 
 ## Status
 
@@ -78,43 +80,44 @@ RTL is frozen at commit 3b04280: after it, an RTL change needs a reason from
 a report, a review or a failing test. The outline frozen with it is set by
 the floorplan script as it stands.
 
-Release 1.0 is signed off. Release run signoff_7 gave SIGNOFF PASS on all 28
+Release 1.1 is signed off: release run signoff_9, one clean and
+uninterrupted `make signoff THREADS=8` of 62a9391, gave SIGNOFF PASS on all
+28 groups that apply and every own script passed (runs/signoff_9.rst); its
+views were read back on that build in run handoff_4. Release 1.0 was
+signed off before it: release run signoff_7 gave SIGNOFF PASS on all 28
 groups of the sign-off command that apply, and every own script passed:
 scan shift through all 16 chains of the final netlist, four-state reset on
 RTL and final netlist, the floorplan and scan check, utilization, Vt counts
 and TT leakage (runs/signoff_7.rst). The pending list is empty.
-The release bars passed on the same build as well: `signoff run
+The release bars passed on signoff_7's build: `signoff run
 signoff/torne_sas.toml --release` gave SIGNOFF PASS with 29 groups
-(runs/signoff_7.rst, section 5).
+(runs/signoff_7.rst, section 5); they were not run on signoff_9's.
 
 Closed: the specification, interface and design review, the reference
 model, the RTL, the testbench with coverage and mutants (the three
 surviving mutants are taken by proofs that pass, runs/mutants.rst), the
 constraints of both modes, the flow from synthesis to GDS, LEF, SPEF and
 Liberty views that bound the layout's port timing at SS, TT and FF in both
-modes (runs/handoff_3.rst), `make handoff` with its own checks and the
+modes (runs/handoff_3.rst, runs/handoff_4.rst), `make handoff` with its own checks and the
 integration notes (doc/integration.rst), the Vt recovery
 (runs/vt_recovery.rst), and the static drop, which the channel straps of
 a4e5068 took from 2.009% to 1.61% on VDD (runs/ir_probe.rst).
 
 Open:
 
-- Release 1.1 has no `make signoff` verdict yet: signoff_8 ended in
-  detailed route, out of memory (runs/signoff_8.rst); signoff_9, a clean
-  `make signoff` of 62a9391, had passed its ECO with signoff_7's figures
-  and was in its Vt recovery when this was written (runs/signoff_9.rst). Nothing of more than a few GB, `make ci` included,
-  may run beside a detailed route of this block (34 to 38 GB).
+- `signoff run --release` (the release bars) has not run on release
+  1.1's build; it passed on release 1.0's, whose layout and sign-off
+  report signoff_9 reproduced (runs/signoff_9.rst, section 3).
+- Nothing of more than a few GB, `make ci` included, may run beside a
+  detailed route of this block (34 to 38 GB): signoff_8 was ended by the
+  kernel's out-of-memory killer so (runs/signoff_8.rst).
 - Setup at SS closes by 0.24 ps and hold at FF by 1.92 ps; nothing is left
   for a later change.
-- The release run was not one uninterrupted `make signoff`: the ECO recipe
-  stopped the make at its own 30-minute limit (fixed in d105ce5), attempt 2
-  was started by hand with the recipe's command line, and the make's last
-  two steps were run by name. No clean run has yet taken the fixed recipe
-  from start to end.
 - The ECO's detailed route over the old wires has ended without a route in
   every release run (DRT-1231 stops in signoff_2, 5 and 6; the time limit
-  in signoff_7), so each ECO round costs a route of the block along the
-  guides (72 minutes in signoff_7). The cause of the stops is not found.
+  in signoff_7 and 9), so each ECO round costs a route of the block along
+  the guides (72 minutes in signoff_7, 111 in signoff_9 on a slower
+  machine). The cause of the stops is not found.
 - The port registers' spread is 37.1 ps in the clock tree's placement
   estimate, over the specification's 30 ps, and 27.4 ps at sign-off; three
   ways of lifting late registers up the tree spread them further
@@ -127,7 +130,8 @@ Open:
   set the derate of the block's cell to 1.0.
 - The ECO's path is chosen by a wall-clock limit (`ECO_TIME_LIMIT`, 30
   minutes): on a faster machine the first attempt over the old wires could
-  end before the limit, and the same commit would then give another
+  end before the limit (signoff_7's ended its first pass at 27 minutes,
+  signoff_9's had not at 30), and the same commit would then give another
   database than the route along the guides gives here.
 
 The timing of this block is its own flat timing, since there is one level.
