@@ -214,6 +214,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 views: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.spef $(VIEW_LIBS)
 
 include flow/handoff.mk
+include eco/eco.mk
 
 # =============================================================================
 # Reports at placement
@@ -291,7 +292,8 @@ signoff:
 	$(MAKE) --no-print-directory -j 6 views
 	$(MAKE) --no-print-directory signoff-checks
 
-SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_LOGS   ?= build/signoff/logs
+SIGNOFF_CONFIG ?= signoff/torne_sas.toml
 
 # step NAME, COMMAND: writes NAME.log and a line NAME PASS or FAIL
 define signoff_step
@@ -300,10 +302,10 @@ endef
 
 signoff-checks:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
-	@$(call signoff_step,signoff,signoff run signoff/torne_sas.toml --record -j $(THREADS)) & \
+	@$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS)) & \
 	$(call signoff_step,four_state_netlist,scripts/four_state/run.sh --netlist $(BUILD)/final.v) & \
 	$(call signoff_step,scan_shift,scripts/scan_shift/run.sh $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt) & \
-	$(call signoff_step,four_state_rtl,scripts/four_state/run.sh); \
+	$(call signoff_step,four_state_rtl,scripts/four_state/run.sh $(if $(FOUR_STATE_RTL),--rtl $(FOUR_STATE_RTL))); \
 	$(call signoff_step,floorplan,env CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl); \
 	$(call signoff_step,utilization_placed,env STAGE=4_tap $(OPENROAD) flow/report_final.tcl); \
 	$(call signoff_step,utilization_vt_final,$(OPENROAD) flow/report_final.tcl); \
@@ -312,7 +314,7 @@ signoff-checks:
 	echo "make signoff: logs in $(SIGNOFF_LOGS)"; \
 	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
 	grep -h '^FIGURE' $(SIGNOFF_LOGS)/utilization_*.log $(SIGNOFF_LOGS)/leakage_final.log; \
-	cat $(REPORTS)/vt_leakage.txt; \
+	test ! -f $(REPORTS)/vt_leakage.txt || cat $(REPORTS)/vt_leakage.txt; \
 	cat $(SIGNOFF_LOGS)/*.result | tee $(SIGNOFF_LOGS)/summary.txt; \
 	! grep -q FAIL $(SIGNOFF_LOGS)/summary.txt
 

@@ -1,0 +1,170 @@
+# =============================================================================
+# eco.mk  -  Release 1.2: functional ECO on release 1.1's routed database
+# =============================================================================
+#
+# Included by the Makefile. The ECO has a build folder of its own and reads
+# release 1.1's final database from outside the checkout (ECO_START); none of
+# the release flow's stage scripts or stamps is touched.
+
+ECO_BUILD   ?= build/eco1
+ECO_RTL     := $(ECO_BUILD)/rtl
+ECO_PATCH   := eco/rounding.patch
+ECO_LOGS    := $(ECO_BUILD)/logs
+ECO_ORFS    := $(CURDIR)/$(ECO_BUILD)/orfs
+ECO_ORFS_OUT := $(ECO_BUILD)/orfs/results/asap7/torne_sas/base
+
+.PHONY: eco-rtl eco-synth
+
+# =============================================================================
+# Changed RTL: the released sources with the patch applied
+# =============================================================================
+
+$(ECO_BUILD)/rtl.stamp: FORCE
+	$(call stamp,$(RTL) $(ECO_PATCH),)
+
+$(ECO_RTL)/.done: $(ECO_BUILD)/rtl.stamp
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
+	cp $(RTL) $(ECO_RTL)/
+	patch --no-backup-if-mismatch -d $(ECO_BUILD) -p1 -F0 < $(ECO_PATCH) \
+	    || { echo "eco-rtl: $(ECO_PATCH) does not apply to the released RTL"; exit 1; }
+	touch $@
+
+eco-rtl: $(ECO_RTL)/.done
+
+# =============================================================================
+# Synthesis of the changed RTL with the release's settings
+# =============================================================================
+
+ECO_SYNTH_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                  DESIGN_CONFIG=$(abspath eco/config.mk) ECO_RTL=$(abspath $(ECO_RTL)) WORK_HOME=$(ECO_ORFS) \
+                  NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" MAC_LANES=$(MAC_LANES) ABC_AREA=$(ABC_AREA)
+
+$(ECO_BUILD)/1_synth.stamp: $(ECO_BUILD)/rtl.stamp FORCE
+	$(call stamp,eco/config.mk $(FLOW_CONFIG) constraints/func.sdc $(ECO_BUILD)/rtl.stamp,$(DONT_USE) MAC_LANES=$(MAC_LANES) ABC_AREA=$(ABC_AREA))
+
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp | $(ECO_RTL)/.done
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_SYNTH_ORFS) clean_synth > /dev/null
+	$(ECO_SYNTH_ORFS) synth 2>&1 | tee $(ECO_LOGS)/1_synth.log
+	cp $(ECO_ORFS_OUT)/1_2_yosys.v $@
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# =============================================================================
+# Start: release 1.1's final database
+# =============================================================================
+
+# eco/start.sha256 holds the hashes of release 1.1's final DEF, netlist and
+# database as run signoff_9 wrote them (sha256sum of its build folder). The
+# ECO stops on any other start. When ECO_START is missing, release 1.1 is
+# built there from its commit, outside the checkout, and then checked.
+ECO_START   ?= /var/cache/torne_sas/release_1.1
+RELEASE_1_1 := 62a9391c559e8e76f8270c37f1fa10f1020cc684
+
+.PHONY: eco-start eco-start-rebuild
+
+$(ECO_BUILD)/start.stamp: FORCE
+	$(call stamp,eco/start.sha256,$(abspath $(ECO_START)))
+
+$(ECO_BUILD)/start/final.odb: $(ECO_BUILD)/start.stamp
+	@test -f $(ECO_START)/final.odb || $(MAKE) --no-print-directory eco-start-rebuild
+	cd $(ECO_START) && sha256sum --quiet --strict -c $(abspath eco/start.sha256) \
+	    || { echo "eco-start: $(ECO_START) is not release 1.1's final database"; exit 1; }
+	@mkdir -p $(ECO_BUILD)
+	ln -sfn $(abspath $(ECO_START)) $(ECO_BUILD)/start
+	@touch $@
+
+eco-start: $(ECO_BUILD)/start/final.odb
+
+eco-start-rebuild:
+	rm -rf $(ECO_START).work
+	git clone -q --no-checkout $(CURDIR) $(ECO_START).work
+	git -C $(ECO_START).work checkout -q $(RELEASE_1_1)
+	$(MAKE) --no-print-directory -C $(ECO_START).work flow final THREADS=$(THREADS)
+	ln -sfn $(ECO_START).work/build/torne_sas $(ECO_START)
+
+# =============================================================================
+# Patch: changed registers, their cones, placement
+# =============================================================================
+
+ECO_OPENROAD = env BUILD_DIR=$(ECO_BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
+               openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Registers whose next state differs between release 1.1's synthesized
+# netlist and the changed RTL's, proved by induction on both flat netlists
+$(ECO_BUILD)/registers.txt: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/start/final.odb eco/register_diff.tcl
+	@mkdir -p $(ECO_LOGS)
+	GOLD_NETLIST=$(ECO_BUILD)/start/1_synth.v GATE_NETLIST=$(ECO_BUILD)/1_synth.v DIFF_REPORT=$@.new FLOW_HOME=$(FLOW_HOME) \
+	    yosys -c eco/register_diff.tcl > $(ECO_LOGS)/register_diff.log 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/register_diff.log; exit 1; }
+	mv $@.new $@
+
+$(ECO_BUILD)/cone.json: $(ECO_BUILD)/registers.txt eco/cone_netlist.tcl eco/cone.py
+	NETLIST=$(ECO_BUILD)/1_synth.v NETLIST_JSON=$(ECO_BUILD)/1_synth.json FLOW_HOME=$(FLOW_HOME) \
+	    yosys -q -c eco/cone_netlist.tcl > $(ECO_LOGS)/cone_netlist.log 2>&1
+	python3 eco/cone.py $(ECO_BUILD)/1_synth.json $< $@ | tee $(ECO_LOGS)/cone.log
+
+$(ECO_BUILD)/e1_patch.odb: $(ECO_BUILD)/cone.json eco/patch.tcl $(COMMON)
+	ECO_START_ODB=$(ECO_BUILD)/start/final.odb ECO_CONE=$< ECO_OUTPUT=$@ ECO_CHANGED_NETS=$(ECO_BUILD)/e1_patch.nets \
+	    $(ECO_OPENROAD) eco/patch.tcl 2>&1 | tee $(ECO_LOGS)/e1_patch.log
+
+# =============================================================================
+# Route of the changed nets, extraction and repair rounds
+# =============================================================================
+
+ECO_ROUTE := eco/route_nets.py
+
+$(ECO_BUILD)/e2_route.odb: $(ECO_BUILD)/e1_patch.odb $(ECO_ROUTE)
+	eco/route.sh $(ECO_BUILD) e1_patch e2_route 2>&1 | tee $(ECO_LOGS)/e2_route.log
+
+$(ECO_BUILD)/e2_route.spef: $(ECO_BUILD)/e2_route.odb flow/extract.tcl
+	STAGE=e2_route $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/extract_e2_route.log
+
+# The rounds end in 13_vt, the name that the release's finish.tcl opens
+$(ECO_BUILD)/13_vt.odb: $(ECO_BUILD)/e2_route.spef eco/rounds.sh eco/repair.tcl eco/route.sh $(ECO_ROUTE)
+	OPENROAD="$(ECO_OPENROAD)" eco/rounds.sh $(ECO_BUILD) e2_route 2>&1 | tee $(ECO_LOGS)/rounds.log
+
+# =============================================================================
+# Fill, final database and views
+# =============================================================================
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/13_vt.odb flow/finish.tcl
+	$(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/final.log
+	cp $(ECO_BUILD)/start/scan_chains.txt $(ECO_BUILD)/
+
+$(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb flow/extract.tcl
+	STAGE=final $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/extract_final.log
+
+# The release's view, hand-off and check rules on the ECO's build folder;
+# -o keeps make from tracing its final database back to release stages
+ECO_VIEWS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) \
+                 -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.spef
+
+.PHONY: eco eco-views eco-handoff eco-handoff-check eco-signoff eco-signoff-checks
+
+eco: $(ECO_BUILD)/final.spef
+	$(ECO_VIEWS_MAKE) -j 6 views
+
+eco-handoff: eco
+	$(ECO_VIEWS_MAKE) handoff
+
+eco-handoff-check: eco-handoff
+	$(ECO_VIEWS_MAKE) handoff-check
+
+# =============================================================================
+# Sign-off of release 1.2
+# =============================================================================
+
+# The release's sign-off steps on the ECO's build: the command with release
+# 1.2's configuration, and the own scripts on its final netlist, database and
+# changed RTL. Utilization at the taps is the start's, linked in.
+eco-signoff-checks:
+	ln -sfn start/4_tap.odb $(ECO_BUILD)/4_tap.odb
+	$(MAKE) --no-print-directory signoff-checks BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/torne_sas_eco1.toml \
+	    SIGNOFF_LOGS=build/signoff/eco1_logs FOUR_STATE_RTL=$(ECO_RTL)
+
+eco-signoff:
+	rm -rf $(ECO_BUILD)
+	$(MAKE) --no-print-directory eco-rtl eco-synth eco-start
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-signoff-checks
