@@ -215,6 +215,7 @@ views: $(BUILD)/final.gds $(BUILD)/final.lef $(BUILD)/final.spef $(VIEW_LIBS)
 
 include flow/handoff.mk
 include eco/eco.mk
+include eco/function.mk
 
 # =============================================================================
 # Reports at placement
@@ -341,7 +342,7 @@ views-unit:
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory views-unit && \
-	$(MAKE) --no-print-directory ci-signoff && \
+	$(MAKE) --no-print-directory -j 2 ci-signoff ci-signoff-eco && \
 	$(MAKE) --no-print-directory ci-flow && \
 	scripts/four_state/run.sh && \
 	echo "ci: passed in $$(( $$(date +%s) - start )) s"

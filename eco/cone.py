@@ -20,15 +20,16 @@ def main():
 
     # Changed registers from the equivalence report
     registers = []
-    unproven = False
     with open(arguments.diff_report) as report:
         for line in report:
-            if "unproven" in line.lower():
-                unproven = True
-            match = re.search(r"Unproven \$equiv .*?: \\?(\S+)/IQN \\?\S+/IQN", line)
+            match = re.match(r"\s*Unproven \$equiv \S+: \\?(\S+)_gold \\?(\S+)_gate$", line.rstrip())
             if match:
-                registers.append(match.group(1))
-    if not unproven or not registers:
+                if not match.group(1).endswith("/IQN"):
+                    sys.exit(f"cone: {match.group(1)} differs and is not a register")
+                registers.append(match.group(1)[: -len("/IQN")])
+            elif "Unproven" in line:
+                sys.exit(f"cone: unparsed line in the report: {line.strip()}")
+    if not registers:
         sys.exit("cone: the report names no unproven register")
     registers = sorted(set(registers))
 

@@ -66,15 +66,14 @@ RELEASE_1_1 := 62a9391c559e8e76f8270c37f1fa10f1020cc684
 $(ECO_BUILD)/start.stamp: FORCE
 	$(call stamp,eco/start.sha256,$(abspath $(ECO_START)))
 
-$(ECO_BUILD)/start/final.odb: $(ECO_BUILD)/start.stamp
+$(ECO_BUILD)/start.verified: $(ECO_BUILD)/start.stamp
 	@test -f $(ECO_START)/final.odb || $(MAKE) --no-print-directory eco-start-rebuild
 	cd $(ECO_START) && sha256sum --quiet --strict -c $(abspath eco/start.sha256) \
 	    || { echo "eco-start: $(ECO_START) is not release 1.1's final database"; exit 1; }
-	@mkdir -p $(ECO_BUILD)
 	ln -sfn $(abspath $(ECO_START)) $(ECO_BUILD)/start
-	@touch $@
+	touch $@
 
-eco-start: $(ECO_BUILD)/start/final.odb
+eco-start: $(ECO_BUILD)/start.verified
 
 eco-start-rebuild:
 	rm -rf $(ECO_START).work
@@ -87,52 +86,68 @@ eco-start-rebuild:
 # Patch: changed registers, their cones, placement
 # =============================================================================
 
+# Each stage reruns when the hash of its scripts or of the stage before it
+# changes (the release's stamps)
+define eco_stamp
+$(ECO_BUILD)/$(1).stamp: $(ECO_BUILD)/$(3).stamp FORCE
+	$$(call stamp,$(2) $(ECO_BUILD)/$(3).stamp,)
+endef
+
 ECO_OPENROAD = env BUILD_DIR=$(ECO_BUILD) FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) \
                openroad -no_init -no_splash -threads $(THREADS) -exit
+ECO_ROUTE    := eco/route.sh eco/route_nets.py eco/route_nets.tcl
 
 # Registers whose next state differs between release 1.1's synthesized
 # netlist and the changed RTL's, proved by induction on both flat netlists
-$(ECO_BUILD)/registers.txt: $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/start/final.odb eco/register_diff.tcl
+$(ECO_BUILD)/diff.stamp: $(ECO_BUILD)/1_synth.stamp $(ECO_BUILD)/start.stamp FORCE
+	$(call stamp,eco/register_diff.tcl $(ECO_BUILD)/1_synth.stamp $(ECO_BUILD)/start.stamp,)
+
+$(ECO_BUILD)/registers.txt: $(ECO_BUILD)/diff.stamp | $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/start.verified
 	@mkdir -p $(ECO_LOGS)
 	GOLD_NETLIST=$(ECO_BUILD)/start/1_synth.v GATE_NETLIST=$(ECO_BUILD)/1_synth.v DIFF_REPORT=$@.new FLOW_HOME=$(FLOW_HOME) \
-	    yosys -c eco/register_diff.tcl > $(ECO_LOGS)/register_diff.log 2>&1 \
+	    /usr/bin/time -f 'register diff: %e s elapsed, %M kB' yosys -c eco/register_diff.tcl > $(ECO_LOGS)/register_diff.log 2>&1 \
 	    || { tail -n 20 $(ECO_LOGS)/register_diff.log; exit 1; }
 	mv $@.new $@
 
-$(ECO_BUILD)/cone.json: $(ECO_BUILD)/registers.txt eco/cone_netlist.tcl eco/cone.py
+$(eval $(call eco_stamp,cone,eco/cone_netlist.tcl eco/cone.py,diff))
+$(ECO_BUILD)/cone.json: $(ECO_BUILD)/cone.stamp | $(ECO_BUILD)/registers.txt
 	NETLIST=$(ECO_BUILD)/1_synth.v NETLIST_JSON=$(ECO_BUILD)/1_synth.json FLOW_HOME=$(FLOW_HOME) \
 	    yosys -q -c eco/cone_netlist.tcl > $(ECO_LOGS)/cone_netlist.log 2>&1
-	python3 eco/cone.py $(ECO_BUILD)/1_synth.json $< $@ | tee $(ECO_LOGS)/cone.log
+	python3 eco/cone.py $(ECO_BUILD)/1_synth.json $(ECO_BUILD)/registers.txt $@ | tee $(ECO_LOGS)/cone.log
 
-$(ECO_BUILD)/e1_patch.odb: $(ECO_BUILD)/cone.json eco/patch.tcl $(COMMON)
-	ECO_START_ODB=$(ECO_BUILD)/start/final.odb ECO_CONE=$< ECO_OUTPUT=$@ ECO_CHANGED_NETS=$(ECO_BUILD)/e1_patch.nets \
-	    $(ECO_OPENROAD) eco/patch.tcl 2>&1 | tee $(ECO_LOGS)/e1_patch.log
+$(eval $(call eco_stamp,e1_patch,eco/patch.tcl $(COMMON),cone))
+$(ECO_BUILD)/e1_patch.odb: $(ECO_BUILD)/e1_patch.stamp | $(ECO_BUILD)/cone.json
+	ECO_START_ODB=$(ECO_BUILD)/start/final.odb ECO_CONE=$(ECO_BUILD)/cone.json ECO_OUTPUT=$@ \
+	    ECO_CHANGED_NETS=$(ECO_BUILD)/e1_patch.nets $(ECO_OPENROAD) eco/patch.tcl 2>&1 | tee $(ECO_LOGS)/e1_patch.log
 
 # =============================================================================
 # Route of the changed nets, extraction and repair rounds
 # =============================================================================
 
-ECO_ROUTE := eco/route_nets.py
+$(eval $(call eco_stamp,e2_route,$(ECO_ROUTE),e1_patch))
+$(ECO_BUILD)/e2_route.odb: $(ECO_BUILD)/e2_route.stamp | $(ECO_BUILD)/e1_patch.odb
+	THREADS=$(THREADS) eco/route.sh $(ECO_BUILD) e1_patch e2_route 2>&1 | tee $(ECO_LOGS)/e2_route.log
 
-$(ECO_BUILD)/e2_route.odb: $(ECO_BUILD)/e1_patch.odb $(ECO_ROUTE)
-	eco/route.sh $(ECO_BUILD) e1_patch e2_route 2>&1 | tee $(ECO_LOGS)/e2_route.log
-
-$(ECO_BUILD)/e2_route.spef: $(ECO_BUILD)/e2_route.odb flow/extract.tcl
+$(eval $(call eco_stamp,e2_extract,flow/extract.tcl $(COMMON),e2_route))
+$(ECO_BUILD)/e2_route.spef: $(ECO_BUILD)/e2_extract.stamp | $(ECO_BUILD)/e2_route.odb
 	STAGE=e2_route $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/extract_e2_route.log
 
 # The rounds end in 13_vt, the name that the release's finish.tcl opens
-$(ECO_BUILD)/13_vt.odb: $(ECO_BUILD)/e2_route.spef eco/rounds.sh eco/repair.tcl eco/route.sh $(ECO_ROUTE)
-	OPENROAD="$(ECO_OPENROAD)" eco/rounds.sh $(ECO_BUILD) e2_route 2>&1 | tee $(ECO_LOGS)/rounds.log
+$(eval $(call eco_stamp,rounds,eco/rounds.sh eco/repair.tcl $(ECO_ROUTE) flow/extract.tcl constraints/func.sdc $(COMMON),e2_extract))
+$(ECO_BUILD)/13_vt.odb: $(ECO_BUILD)/rounds.stamp | $(ECO_BUILD)/e2_route.spef
+	THREADS=$(THREADS) OPENROAD="$(ECO_OPENROAD)" eco/rounds.sh $(ECO_BUILD) e2_route 2>&1 | tee $(ECO_LOGS)/rounds.log
 
 # =============================================================================
 # Fill, final database and views
 # =============================================================================
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/13_vt.odb flow/finish.tcl
+$(eval $(call eco_stamp,final,flow/finish.tcl $(COMMON),rounds))
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp | $(ECO_BUILD)/13_vt.odb
 	$(ECO_OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/final.log
 	cp $(ECO_BUILD)/start/scan_chains.txt $(ECO_BUILD)/
 
-$(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb flow/extract.tcl
+$(eval $(call eco_stamp,final_extract,flow/extract.tcl $(COMMON),final))
+$(ECO_BUILD)/final.spef: $(ECO_BUILD)/final_extract.stamp | $(ECO_BUILD)/final.odb
 	STAGE=final $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/extract_final.log
 
 # The release's view, hand-off and check rules on the ECO's build folder;
@@ -140,12 +155,12 @@ $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb flow/extract.tcl
 ECO_VIEWS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) \
                  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.spef
 
-.PHONY: eco eco-views eco-handoff eco-handoff-check eco-signoff eco-signoff-checks
+.PHONY: eco-layout eco-handoff eco-handoff-check eco-signoff eco-signoff-checks
 
-eco: $(ECO_BUILD)/final.spef
+eco-layout: $(ECO_BUILD)/final.spef
 	$(ECO_VIEWS_MAKE) -j 6 views
 
-eco-handoff: eco
+eco-handoff: eco-layout
 	$(ECO_VIEWS_MAKE) handoff
 
 eco-handoff-check: eco-handoff
@@ -166,5 +181,22 @@ eco-signoff-checks:
 eco-signoff:
 	rm -rf $(ECO_BUILD)
 	$(MAKE) --no-print-directory eco-rtl eco-synth eco-start
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco-signoff-checks
+
+# The start check must stop on a database that is not release 1.1's: here
+# the start's DEF with one placement moved by one database unit
+ECO_START_FAULT := build/eco_start_fault
+
+.PHONY: eco-start-fails
+
+eco-start-fails: $(ECO_BUILD)/start.verified
+	rm -rf $(ECO_START_FAULT) && mkdir -p $(ECO_START_FAULT)/start
+	ln -s $(abspath $(ECO_START))/final.odb $(abspath $(ECO_START))/final.v $(ECO_START_FAULT)/start/
+	awk '!done && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 11, RLENGTH - 12); \
+	    $$0 = substr($$0, 1, RSTART + 10) (x + 1) " " substr($$0, RSTART + RLENGTH); done = 1 } 1' \
+	    $(ECO_START)/final.def > $(ECO_START_FAULT)/start/final.def
+	! cmp -s $(ECO_START)/final.def $(ECO_START_FAULT)/start/final.def
+	if $(MAKE) --no-print-directory eco-start ECO_BUILD=$(ECO_START_FAULT)/eco ECO_START=$(ECO_START_FAULT)/start \
+	    > $(ECO_START_FAULT)/check.log 2>&1; then echo "eco-start passed a changed start"; exit 1; fi
+	grep "is not release 1.1's final database" $(ECO_START_FAULT)/check.log

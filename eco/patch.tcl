@@ -10,6 +10,7 @@ set output  $::env(ECO_OUTPUT)
 set reports $build_dir/reports
 file mkdir $reports
 
+read_slow_libraries
 read_db $start
 set db    [ord::get_db]
 set block [ord::get_db_block]

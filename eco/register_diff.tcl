@@ -47,6 +47,7 @@ foreach {name netlist} [list gold $gold_netlist gate $gate_netlist] {
     setattr -mod -unset keep_hierarchy
     flatten -separator /
     opt_clean
+    expose -evert t:fakeram*
     yosys rename -hide w:* w:*/IQN %d i:* %d o:* %d
     yosys rename torne_sas $name
     design -stash $name
@@ -58,5 +59,4 @@ design -copy-from gate -as gate gate
 equiv_make gold gate equiv
 hierarchy -top equiv
 equiv_simple -seq 1
-equiv_induct
 tee -o $report equiv_status
