@@ -5,6 +5,8 @@ TORNE-SAS design review
 The plan was reviewed twice by reviewers who had no part in it, working
 concrete cases through it step by step. Each finding below was fixed in the
 plan, with R1 to R11 from the first review and S1 to S5 from the second.
+E1 to E5 are the faults of the plan for release 1.2, a functional ECO on
+release 1.1's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +150,46 @@ plan, with R1 to R11 from the first review and S1 to S5 from the second.
        issued.
      - Bit 31 is set on the last request issued for the head.
      - ``test=second_review``
+   * - E1
+     - Critical
+     - The ECO's synthesis, bench or sign-off reads the released sources, so
+       that a pass judges release 1.1 under release 1.2's name.
+     - The patch is applied to a copy of the sources in the ECO's build, and
+       the ECO's synthesis settings, design file and sign-off configuration
+       name that copy only. The ECO stops when the register comparison of the
+       two synthesized netlists finds no changed register.
+     - The changed bench fails on release 1.1's RTL (run record
+       eco_function); the register comparison and the command's rtl and
+       equiv groups of run patch_1
+   * - E2
+     - Major
+     - The filled database has no free site for the new cells, and buffers
+       added after the only route are left unrouted.
+     - Fillers are removed before the patch and placed again after the last
+       round, and every repair round that adds a cell routes and extracts
+       again. The ECO ends only on a round that finds nothing to repair.
+     - Run patch_1
+   * - E3
+     - Critical
+     - A detailed route over the old wires stops on an untouched pin
+       (DRT-1231) or moves untouched and clock wires.
+     - The changed nets are routed in a scratch session in which every other
+       net is held as special wiring, and only their wires are copied into
+       the patched database. No path is chosen by a time limit.
+     - The route's own wire check and the command's frozen group (run patch_1)
+   * - E4
+     - Major
+     - The ECO starts from a database other than the integrated layout,
+       after a rebuild on another machine or an edit of a hashed release
+       script.
+     - The start's final DEF, netlist and database must match the hashes of
+       release 1.1's, or the ECO stops.
+     - ``make eco-start-fails`` (a start with one placement moved by one
+       unit)
+   * - E5
+     - Major
+     - The base rebuild, two ECO runs and their checks exceed one session.
+     - The verified start is kept outside the checkout and rebuilt only when
+       missing, every ECO stage saves its database under a content stamp,
+       and the ECO's target starts from the verified start alone.
+     - Runs patch_1 and patch_2

@@ -142,14 +142,37 @@ stream waits.
 For query head h of KV head g, with the biases, shifts and L in force for g,
 the block computes the items below.
 
-* Table entry 16s+c = sat_u8((dot(q_s, centroid 16s+c) + bias_h + round)
-  >>> shift_h), for subspace s = 0 to 7 and centroid c = 0 to 15. Here q_s is
-  dimensions 16s to 16s+15 of the query, the dot product is exact, ``>>>`` is
-  an arithmetic right shift, round is 2^(shift_h-1) for shift_h > 0 and 0
-  otherwise, and sat_u8 clamps to 0 to 255.
+* Table entry 16s+c = sat_u8(rne((dot(q_s, centroid 16s+c) + bias_h) /
+  2^shift_h)), for subspace s = 0 to 7 and centroid c = 0 to 15. Here q_s is
+  dimensions 16s to 16s+15 of the query and the dot product is exact. rne
+  gives the nearest integer and, for a value exactly halfway between two
+  integers, the even one. For shift_h = 0 the value is exact. sat_u8 clamps
+  the rounded value to 0 to 255.
 * Score of block j = the sum over s of entry 16s + code_j[s], in 11 bits.
 * The list of the head is the min(64, L) blocks j < L with the highest scores,
   ties going to the lower block index. Rank 0 is the best.
+
+The table entry above is that of release 1.2. Releases 1.0 and 1.1 round half
+up, and their entry is sat_u8((dot(q_s, centroid 16s+c) + bias_h + round)
+>>> shift_h), where ``>>>`` is an arithmetic right shift and round is
+2^(shift_h-1) for shift_h > 0 and 0 otherwise. The two rules differ only on a
+value halfway above an even integer, where release 1.2's entry is one lower
+unless both saturate. The table below gives examples of the entry for a sum
+(dot product plus bias).
+
+===== ====== =========== ====================
+Shift Sum    Release 1.2 Releases 1.0 and 1.1
+===== ====== =========== ====================
+1     5      2           3
+1     7      4           4
+1     -1     0           0
+1     -3     0           0
+1     509    254         255
+1     511    255         255
+4     40     2           3
+4     41     3           3
+4     56     4           4
+===== ====== =========== ====================
 
 5.2 Fetch request
 -----------------

@@ -118,6 +118,237 @@ def directed_groups(generator):
 
 
 # -----------------------------------------------------------------------------
+# Rounding ties
+# -----------------------------------------------------------------------------
+
+# Each planned head reads a few dimensions of its own in every centroid, with
+# query weights of 127 and a last weight of 1, so that any dot product in its
+# range can be placed on any centroid. Every other centroid gives the head its
+# neutral entry C. A probe centroid carries one chosen sum, and a compensating
+# centroid in another subspace brings the probe's block back to a score of 8C.
+# Under half to even every block of a head then scores 8C and the list is in
+# block order, and a probe entry one higher or lower moves its block to the
+# top or the bottom of the list. The two rules part only on a tie above an even
+# integer. On a tie above an odd one, a negative sum or 255.5 they agree, and
+# those probes hold the tie logic to the entry that both rules give.
+
+FILLER_SHIFT = 0
+
+
+def tie(shift, quotient):
+    return (quotient << shift) + (1 << (shift - 1))
+
+
+def exact(shift, value):
+    return value << shift
+
+
+class TiePlan:
+    def __init__(self, shift, dimensions, neutral, sums):
+        self.shift = shift
+        self.dimensions = dimensions
+        self.neutral = neutral
+        self.sums = sums
+
+
+def tie_plans():
+    plans = []
+
+    # Ties above even and odd integers, negative sums, a near tie and an odd exact value
+    for shift in range(1, 16):
+        dimensions = 2 if shift <= 12 else {13: 3, 14: 4, 15: 8}[shift]
+        sums = [tie(shift, -1), tie(shift, 0), tie(shift, 1), tie(shift, 2), tie(shift, 2) + 1,
+                exact(shift, 3), tie(shift, 3)]
+        plans.append(TiePlan(shift, dimensions, 2, sums))
+
+    # Next to saturation: 253.5, 254.5 and 255.5, 256 and 256.5
+    for shift in (1, 4, 7):
+        sums = [tie(shift, 253), tie(shift, 254), tie(shift, 254) + 1, exact(shift, 255), tie(shift, 255),
+                exact(shift, 256), tie(shift, 256)]
+        plans.append(TiePlan(shift, 2, 250, sums))
+
+    # Shift 0 is exact, and odd entries must keep bit 0
+    plans.append(TiePlan(0, 2, 4, [1, 3, 5, 7, -1, 0, 2]))
+    return plans
+
+
+def dot_weights(count):
+    return [127] * (count - 1) + [1]
+
+
+def dot_range(count):
+    weights = dot_weights(count)
+    return -128 * sum(weights), 127 * sum(weights)
+
+
+def place_dot(target, count):
+    low, high = dot_range(count)
+    assert low <= target <= high, "dot product {} out of reach of {} dimensions".format(target, count)
+    if count == 1:
+        return [target]
+    coarse = round(target / 127)
+    values = []
+    rest = coarse
+    for _ in range(count - 1):
+        value = max(-128, min(127, rest))
+        values.append(value)
+        rest -= value
+    fine = target - 127 * (coarse - rest)
+    assert -128 <= fine <= 127
+    values.append(fine)
+    assert sum(w * v for w, v in zip(dot_weights(count), values)) == target
+    return values
+
+
+class TieHead:
+    def __init__(self, plan, first_dimension):
+        self.plan = plan
+        self.shift = plan.shift
+        self.dimension_list = list(range(first_dimension, first_dimension + plan.dimensions))
+        self.probes = []
+        for value in plan.sums:
+            even = model.table_entry(0, value, plan.shift, model.HALF_EVEN)
+            self.probes.append({"sum": value, "even": even,
+                                "up": model.table_entry(0, value, plan.shift, model.HALF_UP),
+                                "compensation": exact(plan.shift, 2 * plan.neutral - even)})
+            assert 0 <= 2 * plan.neutral - even <= 255
+        wanted = [exact(plan.shift, plan.neutral)] + plan.sums + [p["compensation"] for p in self.probes]
+        self.bias = max(-32768, min(32767, (min(wanted) + max(wanted)) // 2))
+
+    def dot(self, value):
+        return value - self.bias
+
+    def query(self):
+        subspace = [0] * 16
+        for dimension, weight in zip(self.dimension_list, dot_weights(len(self.dimension_list))):
+            subspace[dimension] = weight
+        return subspace * model.SUBSPACES
+
+
+def tie_groups():
+    plans = tie_plans()
+    packed = [[]]
+    for plan in plans:
+        group = packed[-1]
+        used = sum(p.dimensions for p in group)
+        probes = sum(len(p.sums) for p in group) + len(plan.sums)
+        if len(group) == model.HEADS or used + plan.dimensions > 16 or probes + 2 > model.TOP_K:
+            packed.append([plan])
+        else:
+            group.append(plan)
+
+    groups = []
+    for members in packed:
+        heads = []
+        first = 0
+        for plan in members:
+            heads.append(TieHead(plan, first))
+            first += plan.dimensions
+
+        # Probe and compensating centroids in pairs of subspaces; nibble 0 stays neutral
+        centroids = [16 * subspace + nibble for nibble in range(1, 16) for subspace in range(model.SUBSPACES)]
+        owner = {}
+        codes = [0]
+        for index, head in enumerate(heads):
+            for probe in head.probes:
+                probe_centroid = centroids.pop(0)
+                compensating = centroids.pop(0)
+                assert probe_centroid // 16 != compensating // 16
+                owner[probe_centroid] = (index, probe["sum"])
+                owner[compensating] = (index, probe["compensation"])
+                probe["centroid"] = probe_centroid
+                codes.append(((probe_centroid % 16) << (4 * (probe_centroid // 16)))
+                             | ((compensating % 16) << (4 * (compensating // 16))))
+        codes.append(0)
+        length = len(codes)
+        codes += [0] * (model.BLOCKS_MAX - length)
+
+        codebook = []
+        for centroid in range(model.SUBSPACES * model.CENTROIDS):
+            values = [0] * 16
+            for index, head in enumerate(heads):
+                target = exact(head.shift, head.plan.neutral)
+                if centroid in owner and owner[centroid][0] == index:
+                    target = owner[centroid][1]
+                placed = place_dot(head.dot(target), len(head.dimension_list))
+                for dimension, value in zip(head.dimension_list, placed):
+                    values[dimension] = value
+            codebook.append(values)
+
+        queries = [head.query() for head in heads] + [[0] * model.DIMENSIONS] * (model.HEADS - len(heads))
+        biases = [head.bias for head in heads] + [0] * (model.HEADS - len(heads))
+        shifts = [head.shift for head in heads] + [FILLER_SHIFT] * (model.HEADS - len(heads))
+        group = model.Group(model.Configuration(biases, shifts, length), codebook, codes, queries)
+        group.tie_heads = heads
+        groups.append(group)
+    return groups
+
+
+def block_order(table, codes, length):
+    return model.ranked_blocks([model.block_score(table, codes[block]) for block in range(length)], length)
+
+
+def check_tie_group(group):
+    configuration = group.configuration
+    even_lists = group.lists(model.HALF_EVEN)
+    up_lists = group.lists(model.HALF_UP)
+    for index, head in enumerate(group.tie_heads):
+        arguments = (group.queries[index], group.codebook, configuration.biases[index], configuration.shifts[index])
+        even = model.lookup_table(*arguments, model.HALF_EVEN)
+        up = model.lookup_table(*arguments, model.HALF_UP)
+        assert even_lists[index] == list(range(configuration.length)), "the even list is not in block order"
+        differs = False
+        for probe in head.probes:
+            centroid = probe["centroid"]
+            assert (even[centroid], up[centroid]) == (probe["even"], probe["up"])
+            dot = model.subspace_dot(group.queries[index], group.codebook[centroid], centroid // 16)
+            assert dot + configuration.biases[index] == probe["sum"]
+            probe["dot"] = dot
+
+            # One entry above or below its value moves the probe's block
+            for step in (-1, 1):
+                if 0 <= even[centroid] + step <= 255:
+                    table = list(even)
+                    table[centroid] += step
+                    assert block_order(table, group.codes, configuration.length) != even_lists[index], \
+                        "shift {} sum {}: an entry of {} leaves the list as it is".format(head.shift, probe["sum"],
+                                                                                  even[centroid] + step)
+
+            # Where the rules part, the half-up entry alone changes the list
+            if probe["up"] != probe["even"]:
+                table = list(even)
+                table[centroid] = probe["up"]
+                assert block_order(table, group.codes, configuration.length) != even_lists[index]
+                differs = True
+        assert differs == (up_lists[index] != even_lists[index])
+
+
+def check_tie_coverage(groups):
+    heads = [head for group in groups for head in group.tie_heads]
+    for shift in range(1, 16):
+        probes = [p for head in heads if head.shift == shift for p in head.probes]
+        ties = [p for p in probes if (p["sum"] - (1 << (shift - 1))) % (1 << shift) == 0]
+        parting = [p for p in ties if p["up"] != p["even"]]
+        assert any(p["dot"] < 0 for p in parting) and any(p["dot"] > 0 for p in parting), shift
+        assert any(((p["sum"] >> shift) % 2 == 1) and p["sum"] > 0 for p in ties), shift
+        assert any(p["sum"] < 0 for p in ties), shift
+    saturated = {p["sum"] / (1 << head.shift) for head in heads if head.shift > 0 for p in head.probes}
+    assert {254.5, 255.5, -0.5} <= saturated
+    assert any(head.shift == 0 for head in heads)
+
+
+def check_rounding_examples():
+    cases = [(1, 5, 2), (1, 7, 4), (1, -1, 0), (1, -3, 0), (1, 509, 254), (1, 511, 255),
+             (4, 40, 2), (4, 56, 4), (4, 41, 3)]
+    for shift, value, expected in cases:
+        assert model.table_entry(0, value, shift, model.HALF_EVEN) == expected, (shift, value)
+    for shift in range(16):
+        for value in range(-70000, 70000, 97):
+            rounding = (1 << (shift - 1)) if shift > 0 else 0
+            assert model.rounded_shift(value, shift) == (value + rounding) >> shift
+
+
+# -----------------------------------------------------------------------------
 # Files
 # -----------------------------------------------------------------------------
 
@@ -129,31 +360,55 @@ def write_hex(name, width, values):
             handle.write(format(value, "0{}x".format(digits)) + "\n")
 
 
-def main():
-    generator = random.Random(20240611)
-    groups = directed_groups(generator)
-    os.makedirs(CASES, exist_ok=True)
+def list_words(groups, first_sequence, rounding):
+    lists = []
+    for sequence, group in enumerate(groups, first_sequence):
+        for words in group.requests(sequence, rounding):
+            lists.extend(words + [0] * (model.TOP_K - len(words)))
+    return lists
 
+
+def write_groups(prefix, groups):
     configurations = []
     codebooks = []
     codes = []
     queries = []
-    lists = []
-    for sequence, group in enumerate(groups):
+    for group in groups:
         configurations.append(group.configuration.pack(group.reserved))
         codebooks.extend(model.codebook_beats(group.codebook))
         codes.extend(model.code_beats(group.codes, model.BLOCKS_MAX))
         for query in group.queries:
             queries.extend(model.query_beats(query))
-        for words in group.requests(sequence):
-            lists.extend(words + [0] * (model.TOP_K - len(words)))
 
-    write_hex("directed_size.hex", 8, [len(groups)])
-    write_hex("directed_config.hex", model.CONFIG_BITS, configurations)
-    write_hex("directed_codebook.hex", 128, codebooks)
-    write_hex("directed_codes.hex", 128, codes)
-    write_hex("directed_query.hex", 256, queries)
-    write_hex("directed_lists.hex", 32, lists)
+    write_hex(prefix + "_size.hex", 8, [len(groups)])
+    write_hex(prefix + "_config.hex", model.CONFIG_BITS, configurations)
+    write_hex(prefix + "_codebook.hex", 128, codebooks)
+    write_hex(prefix + "_codes.hex", 128, codes)
+    write_hex(prefix + "_query.hex", 256, queries)
+
+
+def main():
+    check_rounding_examples()
+    generator = random.Random(20240611)
+    groups = directed_groups(generator)
+    os.makedirs(CASES, exist_ok=True)
+    write_groups("directed", groups)
+    write_hex("directed_lists.hex", 32, list_words(groups, 0, model.HALF_UP))
+    write_hex("directed_lists_even.hex", 32, list_words(groups, 0, model.HALF_EVEN))
+
+    ties = tie_groups()
+    for group in ties:
+        check_tie_group(group)
+    check_tie_coverage(ties)
+    assert len(ties) <= 8 and len(groups) + len(ties) <= 16
+    write_groups("rounding", ties)
+    write_hex("rounding_lists.hex", 32, list_words(ties, 0, model.HALF_EVEN))
+
+    for number, group in enumerate(ties):
+        for head in group.tie_heads:
+            parting = sum(p["up"] != p["even"] for p in head.probes)
+            print("tie group {} shift {:2d} bias {:6d}: {} probes, {} where the rules part".format(
+                number, head.shift, head.bias, len(head.probes), parting))
 
 
 if __name__ == "__main__":

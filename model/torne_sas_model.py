@@ -11,6 +11,11 @@ CENTROIDS = 16
 DIMENSIONS = 128
 CONFIG_BITS = 176
 
+# Rounding of a table entry: releases 1.0 and 1.1 round half up, release 1.2
+# rounds half to even
+HALF_UP = "half_up"
+HALF_EVEN = "half_even"
+
 
 # -----------------------------------------------------------------------------
 # Configuration
@@ -60,14 +65,32 @@ def signed8(value):
     return value - 0x100 if value & 0x80 else value
 
 
-def lookup_table(query, codebook, bias, shift):
+def rounded_shift(value, shift, rounding=HALF_UP):
+    if shift == 0:
+        return value
+    quotient = value >> shift
+    remainder = value - (quotient << shift)
+    half = 1 << (shift - 1)
+    if remainder > half:
+        return quotient + 1
+    if remainder == half and (rounding == HALF_UP or quotient % 2 == 1):
+        return quotient + 1
+    return quotient
+
+
+def table_entry(dot, bias, shift, rounding=HALF_UP):
+    return min(255, max(0, rounded_shift(dot + bias, shift, rounding)))
+
+
+def subspace_dot(query, centroid, subspace):
+    return sum(query[16 * subspace + d] * centroid[d] for d in range(16))
+
+
+def lookup_table(query, codebook, bias, shift, rounding=HALF_UP):
     table = []
     for index in range(SUBSPACES * CENTROIDS):
-        subspace = index // CENTROIDS
-        dot = sum(query[16 * subspace + d] * codebook[index][d] for d in range(16))
-        rounding = (1 << (shift - 1)) if shift > 0 else 0
-        value = (dot + bias + rounding) >> shift
-        table.append(min(255, max(0, value)))
+        dot = subspace_dot(query, codebook[index], index // CENTROIDS)
+        table.append(table_entry(dot, bias, shift, rounding))
     return table
 
 
@@ -80,8 +103,8 @@ def ranked_blocks(scores, length):
     return order[:min(TOP_K, length)]
 
 
-def head_list(query, codebook, codes, configuration, head):
-    table = lookup_table(query, codebook, configuration.biases[head], configuration.shifts[head])
+def head_list(query, codebook, codes, configuration, head, rounding=HALF_UP):
+    table = lookup_table(query, codebook, configuration.biases[head], configuration.shifts[head], rounding)
     scores = [block_score(table, codes[block]) for block in range(configuration.length)]
     return ranked_blocks(scores, configuration.length)
 
@@ -149,11 +172,12 @@ class Group:
         self.queries = queries
         self.reserved = reserved
 
-    def lists(self):
-        return [head_list(self.queries[h], self.codebook, self.codes, self.configuration, h) for h in range(HEADS)]
+    def lists(self, rounding=HALF_UP):
+        return [head_list(self.queries[h], self.codebook, self.codes, self.configuration, h, rounding)
+                for h in range(HEADS)]
 
-    def requests(self, sequence):
+    def requests(self, sequence, rounding=HALF_UP):
         words = []
-        for head, blocks in enumerate(self.lists()):
+        for head, blocks in enumerate(self.lists(rounding)):
             words.append([request_word(block, head, rank, sequence) for rank, block in enumerate(blocks)])
         return words

@@ -284,6 +284,7 @@ module torne_sas_tb;
     logic [127:0]   directed_codes [16 * 512];
     logic [255:0]   directed_query [16 * 32];
     logic [31:0]    directed_lists [16 * 512];
+    logic [31:0]    tie_size [1] = '{32'd0};
 
     function automatic logic [7:0] random_byte(int low, int high);
         return 8'(int'($urandom_range(high - low)) + low);
@@ -1013,31 +1014,56 @@ module torne_sas_tb;
     task automatic test_cases();
         kv_group     probe;
         int          size;
+        int          ties;
         int          length;
+        int          file_number;
         logic [31:0] word;
-        $readmemh("tests/cases/directed_size.hex", directed_size);
-        $readmemh("tests/cases/directed_config.hex", directed_config);
-        $readmemh("tests/cases/directed_codebook.hex", directed_codebook);
-        $readmemh("tests/cases/directed_codes.hex", directed_codes);
-        $readmemh("tests/cases/directed_query.hex", directed_query);
-        $readmemh("tests/cases/directed_lists.hex", directed_lists);
-        size = int'(directed_size[0]);
-        if (size < 1 || size > 16) begin
-            fail($sformatf("tests/cases/directed_size.hex gives %0d KV heads", size));
+
+        // Release 1.2 runs its rounding ties ahead of the directed cases
+        ties = 0;
+`ifdef ROUND_HALF_EVEN
+        $readmemh("tests/cases/rounding_size.hex", tie_size);
+        if (tie_size[0] < 1 || tie_size[0] > 8) begin
+            fail($sformatf("tests/cases/rounding_size.hex gives %0d KV heads", tie_size[0]));
             return;
         end
+        $readmemh("tests/cases/rounding_config.hex", directed_config);
+        $readmemh("tests/cases/rounding_codebook.hex", directed_codebook);
+        $readmemh("tests/cases/rounding_codes.hex", directed_codes);
+        $readmemh("tests/cases/rounding_query.hex", directed_query);
+        $readmemh("tests/cases/rounding_lists.hex", directed_lists);
+        ties = int'(tie_size[0]);
+`endif
+        $readmemh("tests/cases/directed_size.hex", directed_size);
+        $readmemh("tests/cases/directed_config.hex", directed_config, ties);
+        $readmemh("tests/cases/directed_codebook.hex", directed_codebook, 128 * ties);
+        $readmemh("tests/cases/directed_codes.hex", directed_codes, 512 * ties);
+        $readmemh("tests/cases/directed_query.hex", directed_query, 32 * ties);
+`ifdef ROUND_HALF_EVEN
+        $readmemh("tests/cases/directed_lists_even.hex", directed_lists, 512 * ties);
+`else
+        $readmemh("tests/cases/directed_lists.hex", directed_lists, 512 * ties);
+`endif
+        size = int'(directed_size[0]);
+        if (size < 1 || ties + size > 16) begin
+            fail($sformatf("tests/cases/directed_size.hex gives %0d KV heads after %0d KV heads of ties", size, ties));
+            return;
+        end
+        size += ties;
 
-        // The scoreboard and the reference model agree before the design is judged
+        // The scoreboard and the reference model agree before the design is judged.
+        // Each set of files numbers its KV heads from 0.
         for (int g = 0; g < size; g++) begin
             probe = new();
             fill_group(probe, g, MODE_DIRECTED);
             probe.configuration[0] = directed_config[g];
             probe.candidates = 1;
             length = list_length(directed_config[g]);
+            file_number = (g < ties) ? g : g - ties;
             for (int h = 0; h < HEADS; h++) begin
                 probe.compute(0, h);
                 for (int r = 0; r < TOP_K; r++) begin
-                    word = (r < length) ? request_word(probe.list[0][h][r], h, r, g, 1'b0) : '0;
+                    word = (r < length) ? request_word(probe.list[0][h][r], h, r, file_number, 1'b0) : '0;
                     if (word !== directed_lists[512 * g + 64 * h + r]) begin
                         fail($sformatf("case %0d head %0d rank %0d: scoreboard %h, reference model %h",
                                        g, h, r, word, directed_lists[512 * g + 64 * h + r]));
@@ -1045,7 +1071,8 @@ module torne_sas_tb;
                 end
             end
         end
-        $display("scoreboard agrees with the reference model on %0d KV heads", size);
+        $display("scoreboard agrees with the reference model on %0d KV heads, the first %0d of them rounding ties",
+                 size, ties);
 
         bank_delay_minimum = 0;
         bank_delay_maximum = 3;
@@ -1737,7 +1764,8 @@ module torne_sas_tb;
         void'($urandom(seed));
         for (int g = 0; g < MAX_GROUPS; g++) group_mode[g] = MODE_RANDOM;
         for (int b = 0; b < BANKS; b++) count[b] = BANK_CREDITS;
-        $display("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period);
+        $display("test %s, seed %0d, core_clk period %0.3f ns, table entries rounded %s",
+                 test_name, seed, core_period, ROUNDING);
         watchdog_us = test_watchdog_us(test_name);
         start_clocks();
 
