@@ -196,6 +196,25 @@ foreach register [dict get $cone registers] {
 }
 
 # =============================================================================
+# Nets to route
+# =============================================================================
+
+set out [open $::env(ECO_CHANGED_NETS) w]
+set rerouted 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    puts $out $name
+}
+close $out
+
+# =============================================================================
 # Placement of the new cells
 # =============================================================================
 
@@ -234,10 +253,35 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# Sites under many held M2 and M3 wires are blocked while the new cells are
+# legalized: cells placed into the holes of the old cone, among the register
+# outputs that the cone reads, left the route of the changed nets with
+# shorts against held wires that no pass removed
+set xs [lmap inst $added {lindex [$inst getLocation] 0}]
+set ys [lmap inst $added {lindex [$inst getLocation] 1}]
+set margin [expr {30 * $dbu}]
+set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                 [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+write_db $build_dir/patch_wires.odb
+exec openroad -no_init -no_splash -python -exit [file join [file dirname [info script]] congestion_map.py] \
+    $build_dir/patch_wires.odb $window $reports/patch_blockages.txt >@ stdout 2>@ stderr
+file delete $build_dir/patch_wires.odb
+set blockages {}
+set file [open $reports/patch_blockages.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+    lappend blockages [odb::dbBlockage_create $block {*}$line]
+}
+close $file
+
 set new_cells [lmap inst $added {sta::find_instance [$inst getName]}]
 set_placement_padding -instances $new_cells -left 1 -right 1
-detailed_placement -max_displacement {40 10}
+detailed_placement -max_displacement {30 30}
 set_placement_padding -instances $new_cells -left 0 -right 0
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+puts "patch: [llength $blockages] blockages over crowded sites during legalization"
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name]} {
@@ -258,25 +302,6 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
     error "patch: $moved start cells moved"
 }
-
-# =============================================================================
-# Nets to route
-# =============================================================================
-
-set out [open $::env(ECO_CHANGED_NETS) w]
-set rerouted 0
-foreach name [lsort [dict keys $touched]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-    puts $out $name
-}
-close $out
 
 set out [open $reports/patch.txt w]
 puts $out "fillers removed: $fillers"
