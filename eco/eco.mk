@@ -152,7 +152,7 @@ $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final_extract.stamp | $(ECO_BUILD)/final.o
 
 # The release's view, hand-off and check rules on the ECO's build folder;
 # -o keeps make from tracing its final database back to release stages
-ECO_VIEWS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) \
+ECO_VIEWS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused \
                  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.spef
 
 .PHONY: eco-layout eco-handoff eco-handoff-check eco-signoff eco-signoff-checks
@@ -172,11 +172,35 @@ eco-handoff-check: eco-handoff
 
 # The release's sign-off steps on the ECO's build: the command with release
 # 1.2's configuration, and the own scripts on its final netlist, database and
-# changed RTL. Utilization at the taps is the start's, linked in.
+# changed RTL. Utilization at the taps and the floorplan check's sizes are
+# the start's, linked in.
 eco-signoff-checks:
 	ln -sfn start/4_tap.odb $(ECO_BUILD)/4_tap.odb
-	$(MAKE) --no-print-directory signoff-checks BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=signoff/torne_sas_eco1.toml \
-	    SIGNOFF_LOGS=build/signoff/eco1_logs FOUR_STATE_RTL=$(ECO_RTL)
+	ln -sfn start/5_pdn.odb $(ECO_BUILD)/5_pdn.odb
+	$(MAKE) --no-print-directory eco-wire-compare
+	$(MAKE) --no-print-directory signoff-checks BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused \
+	    SIGNOFF_CONFIG=signoff/torne_sas_eco1.toml SIGNOFF_LOGS=build/signoff/eco1_logs FOUR_STATE_RTL=$(ECO_RTL)
+
+# Every wire of the start that the ECO changed, against the nets that the
+# patch and the repair rounds listed; no clock net may change
+.PHONY: eco-wire-compare eco-wire-compare-fails
+
+eco-wire-compare:
+	openroad -no_init -no_splash -python -exit eco/wire_compare.py $(ECO_BUILD)/start/final.odb $(ECO_BUILD)/final.odb \
+	    $(ECO_BUILD)/reports/wire_compare.txt $(ECO_BUILD)/e1_patch.nets $(ECO_BUILD)/e1_patch.removed \
+	    $(wildcard $(ECO_BUILD)/e3_repair_*.nets) 2>&1 | tee $(ECO_LOGS)/wire_compare.log
+
+# The comparison must fail on a layout whose clock tree lost one wire
+ECO_WIRE_FAULT := build/eco_wire_fault
+
+eco-wire-compare-fails:
+	mkdir -p $(ECO_WIRE_FAULT)
+	openroad -no_init -no_splash -python -exit tests/cases/eco_wire_fault.py $(ECO_BUILD)/final.odb $(ECO_WIRE_FAULT)/final.odb
+	if openroad -no_init -no_splash -python -exit eco/wire_compare.py $(ECO_BUILD)/start/final.odb $(ECO_WIRE_FAULT)/final.odb \
+	    $(ECO_WIRE_FAULT)/wire_compare.txt $(ECO_BUILD)/e1_patch.nets $(ECO_BUILD)/e1_patch.removed \
+	    $(wildcard $(ECO_BUILD)/e3_repair_*.nets) > $(ECO_WIRE_FAULT)/check.log 2>&1; \
+	then echo "wire compare passed a changed clock wire"; exit 1; fi
+	grep "clock net rerouted" $(ECO_WIRE_FAULT)/check.log
 
 eco-signoff:
 	rm -rf $(ECO_BUILD)

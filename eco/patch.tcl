@@ -147,6 +147,7 @@ proc removable {inst} {
 }
 
 set removed {}
+set removed_nets {}
 foreach register [dict get $cone registers] {
     set inst  [find_instance [dict get $register name]]
     set iterm [$inst findITerm D]
@@ -173,6 +174,7 @@ foreach register [dict get $cone registers] {
         if {$driver eq "" || ![removable $driver]} {
             if {$driver eq ""} {
                 dict unset touched [$net getName]
+                lappend removed_nets [$net getName]
                 odb::dbNet_destroy $net
             }
             continue
@@ -186,6 +188,7 @@ foreach register [dict get $cone registers] {
             }
         }
         lappend removed [list [$driver getName] [[$driver getMaster] getName] {*}[$driver getLocation]]
+        lappend removed_nets [$net getName]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         foreach input $inputs {
@@ -212,6 +215,11 @@ foreach name [lsort [dict keys $touched]] {
     }
     puts $out $name
 }
+close $out
+
+# Nets that went with the dead gates, for the comparison of wires
+set out [open [file rootname $::env(ECO_CHANGED_NETS)].removed w]
+puts $out [join [lsort $removed_nets] "\n"]
 close $out
 
 # =============================================================================
