@@ -17,11 +17,38 @@ gds   = "build/eco1/final.gds"
 
 # Release 1.1's final database, linked into the ECO's build once its DEF and
 # netlist match the recorded hashes
+# The eight cells removed are the gates of table_write_data[0]'s old cone
+# that fed nothing else once the new cone drove the register
 [frozen]
 start  = "build/eco1/start/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
-reason = "release 1.2 changes the function by a patch of the integrated layout"
+except = ["u_lut_builder._14195_", "u_lut_builder._14196_", "u_lut_builder._14197_", "u_lut_builder._14198_",
+          "u_lut_builder._14199_", "u_lut_builder._14200_", "u_lut_builder._14201_", "u_lut_builder._14202_"]
+reason = "release 1.2 changes the function by a patch of the integrated layout; the cells under except were swept as dead logic"
+
+# ------------------------------------------------------------------------------
+# Targets of the ECO
+# ------------------------------------------------------------------------------
+
+# No start cell moves, and the route changes no more nets than the 176 whose
+# pins the patch changed (new nets included); the rest is recorded
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 176
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
 
 # ------------------------------------------------------------------------------
 # Modes
