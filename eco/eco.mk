@@ -126,7 +126,7 @@ $(ECO_BUILD)/e1_patch.odb: $(ECO_BUILD)/e1_patch.stamp | $(ECO_BUILD)/cone.json
 
 $(eval $(call eco_stamp,e2_route,$(ECO_ROUTE),e1_patch))
 $(ECO_BUILD)/e2_route.odb: $(ECO_BUILD)/e2_route.stamp | $(ECO_BUILD)/e1_patch.odb
-	THREADS=$(THREADS) eco/route.sh $(ECO_BUILD) e1_patch e2_route 2>&1 | tee $(ECO_LOGS)/e2_route.log
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) eco/route.sh $(ECO_BUILD) e1_patch e2_route 2>&1 | tee $(ECO_LOGS)/e2_route.log
 
 $(eval $(call eco_stamp,e2_extract,flow/extract.tcl $(COMMON),e2_route))
 $(ECO_BUILD)/e2_route.spef: $(ECO_BUILD)/e2_extract.stamp | $(ECO_BUILD)/e2_route.odb
@@ -135,7 +135,7 @@ $(ECO_BUILD)/e2_route.spef: $(ECO_BUILD)/e2_extract.stamp | $(ECO_BUILD)/e2_rout
 # The rounds end in 13_vt, the name that the release's finish.tcl opens
 $(eval $(call eco_stamp,rounds,eco/rounds.sh eco/repair.tcl $(ECO_ROUTE) flow/extract.tcl constraints/func.sdc $(COMMON),e2_extract))
 $(ECO_BUILD)/13_vt.odb: $(ECO_BUILD)/rounds.stamp | $(ECO_BUILD)/e2_route.spef
-	THREADS=$(THREADS) OPENROAD="$(ECO_OPENROAD)" eco/rounds.sh $(ECO_BUILD) e2_route 2>&1 | tee $(ECO_LOGS)/rounds.log
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) OPENROAD="$(ECO_OPENROAD)" eco/rounds.sh $(ECO_BUILD) e2_route 2>&1 | tee $(ECO_LOGS)/rounds.log
 
 # =============================================================================
 # Fill, final database and views

@@ -10,6 +10,8 @@ output=$3
 nets=$build/$input.nets
 
 [ -f "$nets" ] || { echo "route: no list of changed nets $nets"; exit 1; }
+[ -n "${FLOW_HOME:-}" ] || { echo "route: FLOW_HOME is not set"; exit 1; }
+export FLOW_HOME
 rm -f "$build/$output.odb"
 /usr/bin/time -f "$output: %e s elapsed, %M kB" \
     openroad -python -exit eco/route_nets.py run --input "$build/$input.odb" --nets "$nets" \
