@@ -31,15 +31,16 @@ reason = "release 1.2 changes the function by a patch of the integrated layout; 
 # Targets of the ECO
 # ------------------------------------------------------------------------------
 
-# No start cell moves, and the route changes no more nets than the 176 whose
-# pins the patch changed (new nets included); the rest is recorded
+# No start cell moves, and no more nets change than the 184 whose pins the
+# patch changed: 142 new nets, 34 nets that gained or lost a pin, and 8 that
+# went with the dead gates. The rest is recorded.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 176
+max    = 184
 
 [[goal]]
 figure = "cells_added"
