@@ -13,10 +13,11 @@ attention cluster. The ports and every rule seen at them are given in the
 TORNE-SAS interface, and the design behind them in the TORNE-SAS
 specification.
 
-The block is signed off by release run signoff_9 (release 1.1), whose
-clean ``make signoff`` gave release run signoff_7's layout (release 1.0)
-again; release 1.1 replaces release 1.0's Liberty views (section 2.2). The
-open items are listed in section 12.
+Release 1.2 is signed off by run patch_2, a functional ECO on release
+1.1's layout (section 12). Release 1.1 is signed off by release run
+signoff_9, whose clean ``make signoff`` gave release run signoff_7's layout
+(release 1.0) again; release 1.1 replaces release 1.0's Liberty views
+(section 2.2). The open items are listed in section 13.
 
 2 Views
 =======
@@ -444,14 +445,37 @@ typical macro model. The kit also holds no layout of either macro, so their
 cells are empty in the GDS, and the chip's DRC and LVS cannot cover them
 until the memories' own layouts are merged.
 
-12 Open items
+12 Release 1.2
+==============
+
+Release 1.2 changes the block's function only: a table entry is rounded
+half to even, where releases 1.0 and 1.1 round it half up (TORNE-SAS
+interface, section 5.1). Ports, register map, configuration, latency,
+throughput, modes and constraints are those of release 1.1. The change is
+made by a functional ECO on release 1.1's final layout, the one that the die
+integrates. Outline, pins, clock tree, power grid and every start cell stay
+where they are, and only the nets whose pins the patch changed are routed
+again.
+
+For the die, the pins and the LEF are unchanged: the ECO's abstract is byte
+for byte release 1.1's, and so are both hand-off SDCs. The netlist, GDS,
+SPEF and Liberty views are new, and ``make eco-handoff`` copies them into
+``build/eco1/handoff`` in the form of section 2. Run patch_2 read its views
+back with the method of section 2.3: every port group of both modes at SS,
+TT and FF is 0.04 to 0.06 ps worse than flat, as for release 1.1. Against
+release 1.1, the slacks of every port group move by about 1.2 ps, in the
+flat timing and in the views alike; the cause was not traced. The top must
+take release 1.2's views with release 1.2's layout.
+
+13 Open items
 =============
 
 The items below stand open for integration.
 
-* The block is signed off by runs signoff_9 and signoff_7 on one layout
-  (SIGNOFF PASS), with no margin
-  left on setup at SS (+0.24 ps) and 1.92 ps of hold at FF. Every timing
+* Releases 1.0 and 1.1 are signed off by runs signoff_7 and signoff_9 on
+  one layout, and release 1.2 by run patch_2 on its patch of that layout
+  (SIGNOFF PASS each), all with no margin left on setup at SS (+0.24 ps)
+  and 1.92 ps of hold at FF. Every timing
   figure that touches an SRAM macro rests on its typical-only view.
 * The shares of the 2% drop limit between the chip and the block are still
   to be set; the block alone takes 1.61% on VDD and 1.69% on VSS.

@@ -13,3 +13,17 @@ torne_sas,setup_slack_ns,0.000237
 torne_sas,synth_cells,92077
 torne_sas,timed_endpoints,75986
 torne_sas,wire_length_um,692781
+torne_sas_eco1,bench_cycles_per_head,512
+torne_sas_eco1,cell_area_um2,15687.5
+torne_sas_eco1,core_area_um2,36418.6
+torne_sas_eco1,die_area_um2,38727.3
+torne_sas_eco1,excepted_endpoints,704
+torne_sas_eco1,exceptions,20
+torne_sas_eco1,hold_slack_ns,0.001918
+torne_sas_eco1,max_delays_ns,0.889
+torne_sas_eco1,period_ns,0.889
+torne_sas_eco1,power_mw,80.8974
+torne_sas_eco1,setup_slack_ns,0.000237
+torne_sas_eco1,synth_cells,93174
+torne_sas_eco1,timed_endpoints,75986
+torne_sas_eco1,wire_length_um,694226

@@ -21,7 +21,7 @@ standard-cell area below and east of them. Earlier pictures are in
 **Release 1.1** is commit 62a9391, built by the release run signoff_9 and
 signed off by it: **SIGNOFF PASS**, from a clean checkout in one
 uninterrupted `make signoff THREADS=8` with an empty HOME, every own script
-passing (runs/signoff_9.rst). It is the signed-off release. It keeps
+passing (runs/signoff_9.rst). It keeps
 release 1.0's RTL, constraints, floorplan and every flow stage: signoff_9's
 final DEF and netlist are signoff_7's byte for byte, and the sign-off
 command's report equals signoff_7's in every check, so the figures below
@@ -32,6 +32,23 @@ its checks had ended and read the views back: pass, every port group 0.04 to 0.0
 (runs/handoff_4.rst; the method and the 20 fF probe are in
 runs/handoff_3.rst). The release bars (`signoff run --release`) were run
 on release 1.0's build and not on release 1.1's.
+
+**Release 1.2** is commit e7cc24e, the latest signed-off release. It
+rounds table entries half to even in place of half up (TORNE-SAS
+interface, section 5.1), by a functional ECO on release 1.1's routed
+database: `make eco-signoff` (section Use). Outline, pins, clock tree,
+power grid and every start cell stay where they are. 142 cells were added,
+8 dead gates removed and 15 cells changed flavour, and only the nets whose
+pins the patch changed were touched (176 routed, and 8 that went with the
+dead gates), no clock net among them. Run patch_2 built it from a clean
+clone of 7763b1e and signed it off at e7cc24e, which changes only a goal of
+the sign-off configuration: **SIGNOFF PASS** with the frozen table, every
+own script passing (runs/patch_2.rst). Its LEF is release 1.1's byte for
+byte, and a second run gave the same final DEF. The picture below shows
+the patch: start cells as outlines, new cells in red and the changed
+nets' wires by layer (`scripts/patch_boxes.py`, `scripts/patch_image.py`).
+
+![Release 1.2's patch: new cells in red, changed nets by layer](runs/images/patch_2_area.png)
 
 ## Targets and results
 
@@ -74,11 +91,32 @@ as well.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20); the three survivors are taken by proofs that pass | runs/mutants.rst, 945d75a; ad08508 |
 | Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built by release 1.1's `make signoff` and read back on its build in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_4, 62a9391; handoff_3, aa361ed |
 
+Release 1.2 (run patch_2, sign-off at e7cc24e) meets every target above
+with release 1.1's figures, but for these: 103,117 placed cells, 62.88%
+final utilization, Vt mix of 26.0% LVT, 1.8% SLVT and 72.2% RVT, TT
+leakage 1,128.24 uW, setup at FF in func +183.9 ps, and synthesis of
+93,174 cells. Its bench, coverage and mutant figures are in
+runs/eco_function.rst.
+
 ## Status
 
 RTL is frozen at commit 3b04280: after it, an RTL change needs a reason from
 a report, a review or a failing test. The outline frozen with it is set by
-the floorplan script as it stands.
+the floorplan script as it stands. Release 1.2's rounding change is not an
+edit of `rtl/`: it is the patch `eco/rounding.patch`, applied to a copy in
+the ECO's build, so that release 1.1 keeps building and being judged from
+`rtl/`, `design.json` and `signoff/torne_sas.toml` as released.
+
+Release 1.2 is signed off by run patch_2: `make eco-signoff THREADS=8`
+from a clean clone with an empty HOME, whose sign-off step ran at e7cc24e,
+gave SIGNOFF PASS on all 28 groups that apply, the frozen group among them
+(142 cells added, 8 removed, 15 resized, none moved, 184 nets rerouted),
+and every own script passed on the ECO's build. Its views were read back
+on that build: every port group 0.04 to 0.06 ps worse than flat. The
+changed bench fails on release 1.1's RTL (0 of 12 runs) and passes on the
+changed RTL, with 100% of lines and branches and mutants at 29 of 30 and
+20 of 20 (runs/eco_function.rst). The release bars (`signoff run --release`) on patch_2's build had not ended
+when this was written.
 
 Release 1.1 is signed off: release run signoff_9, one clean and
 uninterrupted `make signoff THREADS=8` of 62a9391, gave SIGNOFF PASS on all
@@ -134,6 +172,42 @@ Open:
   signoff_9's had not at 30), and the same commit would then give another
   database than the route along the guides gives here.
 
+Open for release 1.2:
+
+- The release bars (`signoff run signoff/torne_sas_eco1.toml --release`)
+  on patch_2's build had not ended when this was written.
+- patch_2 is not one command from one commit: it ran `make eco-signoff`
+  from a clean clone of 7763b1e, and its clone was moved to e7cc24e before
+  its sign-off step began; e7cc24e changes only the configuration's bound
+  on rerouted nets, which patch_1 had shown to be wrong (176 for 184). A
+  run of the whole target at the final commit is still to be made.
+- The register comparison models clock gates as an AND of clock and
+  enable, so a changed enable shows only in the command's equiv group, and
+  it proves one step with free registers, so a register whose new next
+  state differed only in unreachable states would be patched as well.
+- Synthesis of the changed RTL also restructured five modules whose
+  sources did not change (`lut_table`, `merge_unit` and three sorters).
+  Their registers are proved unchanged and the layout keeps release 1.1's
+  gates there, so the layout's netlist and `files.synth` differ in those
+  modules; the equiv group proves them equal.
+- The patch copies the changed register's whole cone (142 cells, 20 of
+  them synthesis buffers) beside the old shifter instead of reusing it.
+- The patch's placement blockages close sites under 6 or more held M2 and
+  M3 segments within two sites. The limit comes from one case (patch_1,
+  whose route failed without it); a larger patch may need another, and
+  its route would then stop with violations.
+- The scratch route's global router does not count held signal wires as
+  used tracks; only the detailed router sees them.
+- The start must match release 1.1's hashes byte for byte. A rebuild of
+  release 1.1 on a machine where the release flow's own ECO takes its
+  first route (below) gives another database, and the ECO stops there; the
+  start then has to be copied from this machine's build.
+- The new loads on `shift[1]` left setup at SS short by 2.55 ps until 15
+  cells changed flavour; release 1.2 keeps release 1.1's margins of
+  +0.24 ps (setup at SS) and +1.92 ps (hold at FF) and adds none.
+- Against release 1.1, the slacks of every port group move by about
+  1.2 ps, in flat timing and in the views alike; the cause was not traced.
+
 The timing of this block is its own flat timing, since there is one level.
 
 ## Use
@@ -141,13 +215,15 @@ The timing of this block is its own flat timing, since there is one level.
 The test command is `make ci`, which `.ci/run` calls. It runs the views'
 generators on small inputs, good and broken (`make views-unit`,
 tests/cases/views), the sign-off
-command on the function checks (lock, design, bench, coverage, mutants), the
+command on the function checks (lock, design, bench, coverage, mutants) of
+release 1.1 and of release 1.2's changed RTL side by side, the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
-with an empty HOME at commit f54881b (run ci_18, 27 minutes, with `make
-views-unit`) on four threads. The later commits change the hand-off
-fault case, records and documents, which CI does not run. Run ci_16 (at
+with an empty HOME at commit 7763b1e (run ci_19, 34 minutes) on four
+threads; its two mutant groups together hold about 26 GB. The later commits
+change release 1.2's sign-off goals, the picture scripts, records and
+documents, which CI does not run. Run ci_16 (at
 657e311) was started beside the detailed route of run signoff_8 and took
 the memory that route needed (runs/signoff_8.rst).
 
@@ -175,6 +251,28 @@ threads, the stages through global route took 73 minutes, detailed routing
 second round, the Vt recovery (7 minutes), the views and the checks 46
 minutes together. It runs outside CI.
 
+Release 1.2 is built by `make eco-signoff`, which needs release 1.1's
+final database outside the checkout (`ECO_START`, by default
+`/var/cache/torne_sas/release_1.1`; its DEF, netlist and database must
+match `eco/start.sha256`, and `make eco-start-rebuild` builds it from commit
+62a9391 when it is missing). The target applies `eco/rounding.patch` to a
+copy of the RTL in `build/eco1/rtl`, synthesizes it with the release's
+settings (`eco/config.mk`), finds the registers whose next state differs
+between the two synthesized netlists by one-step proofs in Yosys, copies
+their fan-in cones into the start database with the fillers removed,
+places the new cells with every start cell locked and away from sites
+under many held wires, routes only the changed nets in a scratch session
+where every other net is held as special wiring and copies their wires
+back, extracts, and repairs by flavour swaps first and buffers only where
+needed, until a round finds nothing to repair. It then refills and writes
+GDS, LEF, SPEF and the Liberty views with the release's own rules, compares
+every wire with the start (`make eco-wire-compare`), and runs `signoff run
+signoff/torne_sas_eco1.toml --record` and the own scripts on the ECO's
+build (`make eco-signoff-checks`). `make eco-handoff eco-handoff-check`
+copies and reads back the views. `make eco-start-fails` and `make
+eco-wire-compare-fails` show the start check and the wire comparison
+failing on a changed start and on a lost clock wire.
+
 The project needs these installed tools: `signoff` (the sign-off command,
 whose SIGNOFF PASS alone is sign-off), OpenROAD, OpenROAD-flow-scripts with
 its ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog and
@@ -189,6 +287,7 @@ KLayout.
 | `model/`, `tb/`, `tests/cases/` | Reference model, testbench and directed cases |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Synthesis settings and the flow's own Tcl stages |
-| `scripts/` | Own checks: floorplan and scan, four-state reset, scan shift, lanes, mutant proofs, layout pictures, region density, the ECO neighbour probe |
-| `signoff/` | Sign-off configuration, locked limits and pending items |
+| `scripts/` | Own checks: floorplan and scan, four-state reset, scan shift, lanes, mutant proofs, rounding mutants, layout pictures, region density, the ECO neighbour probe |
+| `eco/` | Release 1.2: the RTL patch, its synthesis settings, design file and the ECO's scripts and make rules |
+| `signoff/` | Sign-off configurations of releases 1.1 and 1.2, locked limits and pending items |
 | `runs/` | Runs table, run records, pictures and report excerpts; `signoff.csv` is written by `signoff run --record` |
