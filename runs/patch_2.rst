@@ -189,7 +189,26 @@ the final netlist, the four-state reset on the changed RTL and on the final
 netlist, the floorplan and scan check, utilization, Vt counts and TT
 leakage.
 
-After the sign-off, ``make eco-handoff-check THREADS=4 READBACK_JOBS=3``
+The release bars ran next on the same build, from 09:34 to 10:13
+(2,338 s), with the configuration of e7cc24e:
+
+.. code-block:: text
+
+   signoff run signoff/torne_sas_eco1.toml --release -j 8 --out build/signoff/eco1_release
+   PASS  frozen       10 of 10 items passed, 362 s
+           note: placement: frozen.except allows 8 changes
+   PASS  mutants      2 of 2 items passed, 2248 s
+   PASS  goals        4 of 4 items passed, 0 s
+           note: cells_added = 142, with no bound
+           note: cells_removed = 8, with no bound
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS torne_sas_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The mutant group's one survivor is release 1.1's (``fetch_scheduler.sv``
+line 278, ``list_state == DRAIN`` stuck at 1), whose file the patch does
+not touch.
+
+Beside the sign-off, ``make eco-handoff-check THREADS=4 READBACK_JOBS=3``
 ran on the same build (555 s, exit 0): both hand-off SDCs were written and
 checked and are byte for byte release 1.1's, and the read-back passed, every
 port group of both modes at SS, TT and FF 0.04 to 0.06 ps worse than flat.
@@ -241,9 +260,6 @@ handled.
 7. Not run
 ==========
 
-* The release bars (``signoff run signoff/torne_sas_eco1.toml --release``)
-  were started on patch_2's build after its sign-off and had not ended
-  when this record was written.
 * No run of the whole target from one commit: patch_2's clone was moved
   from 7763b1e to e7cc24e before its sign-off step (section 1).
 * ``make eco-start-rebuild``: the start existed and matched its hashes, so

@@ -56,6 +56,6 @@ ci_18,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clea
 signoff_9,release,8,102983,18507,77,15676,225.56 x 161.46,62.85,0.2,0.0,1.9,0,0,make signoff THREADS=8 with an empty HOME from a clean clone of 62a9391 (release 1.1) uninterrupted 21:12 to 03:51 (6 h 39 min) exit 0: SIGNOFF PASS (28 groups) and every own script passes; ECO attempt 1 stopped at its 30-minute limit and attempt 2 routed along the guides (6675 s); final DEF and netlist byte-identical to signoff_7's and the sign-off report equal in every check; runs/signoff.csv unchanged by --record; signoff run --release not run
 handoff_4,hand-off views on the release build,8,102983,18507,77,15676,225.56 x 161.46,62.85,,,,,,make handoff handoff-check handoff-check-fails handoff-sdc-fails clock-insertion THREADS=8 READBACK_JOBS=6 on signoff_9's build at 62a9391 after its checks: 12 Liberty views from make signoff byte-identical to handoff_3's; read-back passes with every group 0.04 to 0.06 ps worse than flat in both modes at SS TT FF (table line for line handoff_3's); handoff-check-fails fails on a lost port and on release 1.0's slow view (up to 275.02 ps optimistic); SDCs written again and checked; clock insertion 415.8/303.7/239.9 ps at SS/TT/FF and port registers within 27.4 ps (handoff_2's report line for line); exit 0 in 833 s
 patch_1,functional ECO (development),8,103117,18507,77,15687,225.56 x 161.46,62.88,0.2,0.0,1.9,0,0,release 1.2's ECO stages one at a time in the working checkout on release 1.1's final database: 1 changed register (table_write_data[0]); 142 cells added and 8 removed; the route of the changed nets left 11 to 55 shorts against held wires with the new cells in the old cone's holes and was stopped; with blockages over crowded sites it ended clean in 4 passes; round 1 swapped 15 cells to a faster flavour (setup -2.55 to +0.24 ps) and round 2 found nothing; sign-off 28 groups passed and frozen failed on the 8 removed gates not yet listed under except
-patch_2,release (functional ECO),8,103117,18507,77,15687,225.56 x 161.46,62.88,0.2,0.0,1.9,0,0,make eco-signoff THREADS=8 with an empty HOME from a clean clone of 7763b1e (clone moved to e7cc24e before its sign-off step; only a goal bound changed) uninterrupted 07:56 to 09:33 (5795 s) exit 0: SIGNOFF PASS (28 groups; frozen 142 added 8 removed 15 resized 0 moved 184 nets rerouted) and every own script passes; register comparison 1170 s finds only table_write_data[0]; route of 176 nets clean in 4 passes (284 s); round 1 15 flavour swaps (-2.55 to +0.24 ps) and round 2 nothing; LEF and SDCs byte-identical to release 1.1's; eco-handoff-check after it passed (555 s; every group 0.04 to 0.06 ps worse than flat)
+patch_2,release (functional ECO),8,103117,18507,77,15687,225.56 x 161.46,62.88,0.2,0.0,1.9,0,0,make eco-signoff THREADS=8 with an empty HOME from a clean clone of 7763b1e (clone moved to e7cc24e before its sign-off step; only a goal bound changed) uninterrupted 07:56 to 09:33 (5795 s) exit 0: SIGNOFF PASS (28 groups; frozen 142 added 8 removed 15 resized 0 moved 184 nets rerouted) and every own script passes; register comparison 1170 s finds only table_write_data[0]; route of 176 nets clean in 4 passes (284 s); round 1 15 flavour swaps (-2.55 to +0.24 ps) and round 2 nothing; LEF and SDCs byte-identical to release 1.1's; eco-handoff-check after it passed (555 s; every group 0.04 to 0.06 ps worse than flat); signoff run --release on its build SIGNOFF PASS (29 groups, 2338 s)
 patch_3,functional ECO (repeat),8,103117,18507,77,15687,225.56 x 161.46,62.88,,,,,,make eco-rtl eco-synth eco-start build/eco1/final.odb THREADS=8 in a clean clone of 7763b1e with an empty HOME beside patch_2: 2198 s; final DEF netlist and database byte-identical to patch_2's (DEF sha256 68d792c7) and the DEF to patch_1's
 ci_19,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at 7763b1e with THREADS=4 (release 1.1's and release 1.2's function checks side by side): .ci/run passed in 2030 s; a first start at 08:12 was stopped for memory, since its two mutant groups held 26 GB beside patch_1's sign-off and two ECO runs

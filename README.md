@@ -33,7 +33,8 @@ its checks had ended and read the views back: pass, every port group 0.04 to 0.0
 runs/handoff_3.rst). The release bars (`signoff run --release`) were run
 on release 1.0's build and not on release 1.1's.
 
-**Release 1.2** is commit e7cc24e, the latest signed-off release. It
+**Release 1.2** is commit e7cc24e, the latest signed-off release, on the
+release bars too. It
 rounds table entries half to even in place of half up (TORNE-SAS
 interface, section 5.1), by a functional ECO on release 1.1's routed
 database: `make eco-signoff` (section Use). Outline, pins, clock tree,
@@ -115,8 +116,9 @@ and every own script passed on the ECO's build. Its views were read back
 on that build: every port group 0.04 to 0.06 ps worse than flat. The
 changed bench fails on release 1.1's RTL (0 of 12 runs) and passes on the
 changed RTL, with 100% of lines and branches and mutants at 29 of 30 and
-20 of 20 (runs/eco_function.rst). The release bars (`signoff run --release`) on patch_2's build had not ended
-when this was written.
+20 of 20 (runs/eco_function.rst). The release bars passed on patch_2's build too: `signoff run
+signoff/torne_sas_eco1.toml --release` gave SIGNOFF PASS with 29 groups
+(runs/patch_2.rst, section 6).
 
 Release 1.1 is signed off: release run signoff_9, one clean and
 uninterrupted `make signoff THREADS=8` of 62a9391, gave SIGNOFF PASS on all
@@ -139,7 +141,9 @@ Liberty views that bound the layout's port timing at SS, TT and FF in both
 modes (runs/handoff_3.rst, runs/handoff_4.rst), `make handoff` with its own checks and the
 integration notes (doc/integration.rst), the Vt recovery
 (runs/vt_recovery.rst), and the static drop, which the channel straps of
-a4e5068 took from 2.009% to 1.61% on VDD (runs/ir_probe.rst).
+a4e5068 took from 2.009% to 1.61% on VDD (runs/ir_probe.rst), and release
+1.2's functional ECO with its own checks (runs/patch_2.rst,
+runs/eco_function.rst).
 
 Open:
 
@@ -174,8 +178,6 @@ Open:
 
 Open for release 1.2:
 
-- The release bars (`signoff run signoff/torne_sas_eco1.toml --release`)
-  on patch_2's build had not ended when this was written.
 - patch_2 is not one command from one commit: it ran `make eco-signoff`
   from a clean clone of 7763b1e, and its clone was moved to e7cc24e before
   its sign-off step began; e7cc24e changes only the configuration's bound
