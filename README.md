@@ -207,8 +207,15 @@ Open for release 1.2:
 - The new loads on `shift[1]` left setup at SS short by 2.55 ps until 15
   cells changed flavour; release 1.2 keeps release 1.1's margins of
   +0.24 ps (setup at SS) and +1.92 ps (hold at FF) and adds none.
-- Against release 1.1, the slacks of every port group move by about
-  1.2 ps, in flat timing and in the views alike; the cause was not traced.
+- Against release 1.1, the core_clk port groups move by up to 1.16 ps
+  (inputs better, outputs worse) in flat timing and in the views alike.
+  Run refprobe_1 traced it: the ECO's new wires add coupling to 36 clock
+  nets (none rerouted), core_clk's mean arrival moves by 1 to 22 fs, and
+  the constraints' reference register, the one nearest the mean, changes
+  at SS and FF; with release 1.1's reference, release 1.2's port slacks
+  equal release 1.1's within 0.01 ps. `scan_in_ring` loses 0.42 ps of
+  setup from new wires beside its last net (runs/refprobe_1.rst). A top
+  that swaps release 1.1's views for release 1.2's sees these shifts.
 
 The timing of this block is its own flat timing, since there is one level.
 
