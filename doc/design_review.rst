@@ -160,7 +160,7 @@ release 1.1's routed database.
        two synthesized netlists finds no changed register.
      - The changed bench fails on release 1.1's RTL (run record
        eco_function); the register comparison and the command's rtl and
-       equiv groups of run patch_2
+       equiv groups of runs patch_2 and patch_4
    * - E2
      - Major
      - The filled database has no free site for the new cells, and buffers
@@ -168,7 +168,7 @@ release 1.1's routed database.
      - Fillers are removed before the patch and placed again after the last
        round, and every repair round that adds a cell routes and extracts
        again. The ECO ends only on a round that finds nothing to repair.
-     - Run patch_2 (its second repair round found nothing)
+     - Runs patch_2 and patch_4 (their second repair round found nothing)
    * - E3
      - Critical
      - A detailed route over the old wires stops on an untouched pin
@@ -177,7 +177,8 @@ release 1.1's routed database.
        net is held as special wiring, and only their wires are copied into
        the patched database. No path is chosen by a time limit.
      - The route's own wire check, ``make eco-wire-compare`` and the
-       command's frozen group (run patch_2); ``make eco-wire-compare-fails``
+       command's frozen group (runs patch_2 and patch_4);
+       ``make eco-wire-compare-fails``
    * - E4
      - Major
      - The ECO starts from a database other than the integrated layout,
@@ -193,4 +194,7 @@ release 1.1's routed database.
      - The verified start is kept outside the checkout and rebuilt only when
        missing, every ECO stage saves its database under a content stamp,
        and the ECO's target starts from the verified start alone.
-     - Runs patch_2 and patch_3, which gave the same final DEF
+     - Runs patch_2 and patch_3, which gave the same final DEF; run
+       patch_4, the whole target, the release bars and the read-back from
+       one commit in one session (1 h 40 min to the sign-off's end), which
+       gave patch_2's final DEF again

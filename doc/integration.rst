@@ -13,8 +13,9 @@ attention cluster. The ports and every rule seen at them are given in the
 TORNE-SAS interface, and the design behind them in the TORNE-SAS
 specification.
 
-Release 1.2 is signed off by run patch_2, a functional ECO on release
-1.1's layout (section 12). Release 1.1 is signed off by release run
+Release 1.2 is signed off by release run patch_4, a functional ECO on
+release 1.1's layout, built, signed off and read back from one commit
+(section 12). Release 1.1 is signed off by release run
 signoff_9, whose clean ``make signoff`` gave release run signoff_7's layout
 (release 1.0) again; release 1.1 replaces release 1.0's Liberty views
 (section 2.2). The open items are listed in section 13.
@@ -460,12 +461,19 @@ again.
 For the die, the pins and the LEF are unchanged: the ECO's abstract is byte
 for byte release 1.1's, and so are both hand-off SDCs. The netlist, GDS,
 SPEF and Liberty views are new, and ``make eco-handoff`` copies them into
-``build/eco1/handoff`` in the form of section 2. Run patch_2 read its views
-back with the method of section 2.3: every port group of both modes at SS,
-TT and FF is 0.04 to 0.06 ps worse than flat, as for release 1.1. Against
-release 1.1, the slacks of every port group move by about 1.2 ps, in the
-flat timing and in the views alike; the cause was not traced. The top must
-take release 1.2's views with release 1.2's layout.
+``build/eco1/handoff`` in the form of section 2. Runs patch_2 and patch_4
+read its views back with the method of section 2.3: every port group of
+both modes at SS, TT and FF is 0.04 to 0.06 ps worse than flat, as for
+release 1.1. Against release 1.1, the core_clk port groups move by up to
+1.16 ps (inputs better, outputs worse) at SS and FF, in the flat timing and
+in the views alike, and ``scan_in[15]`` loses 0.42 ps of setup. Run
+refprobe_1 traced both: the new wires couple to 36 clock nets, which moves
+core_clk's mean arrival by 1 to 22 fs, so that the constraints' reference
+register, the one nearest the mean, is another; with release 1.1's
+reference the slacks agree within 0.01 ps. The ``scan_in[15]`` change is
+coupling from new wires beside its last net. The clock-insertion table is
+release 1.1's. The top must take release 1.2's views with release 1.2's
+layout.
 
 13 Open items
 =============
@@ -473,7 +481,7 @@ take release 1.2's views with release 1.2's layout.
 The items below stand open for integration.
 
 * Releases 1.0 and 1.1 are signed off by runs signoff_7 and signoff_9 on
-  one layout, and release 1.2 by run patch_2 on its patch of that layout
+  one layout, and release 1.2 by run patch_4 on its patch of that layout
   (SIGNOFF PASS each), all with no margin left on setup at SS (+0.24 ps)
   and 1.92 ps of hold at FF. Every timing
   figure that touches an SRAM macro rests on its typical-only view.

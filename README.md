@@ -41,11 +41,15 @@ database: `make eco-signoff` (section Use). Outline, pins, clock tree,
 power grid and every start cell stay where they are. 142 cells were added,
 8 dead gates removed and 15 cells changed flavour, and only the nets whose
 pins the patch changed were touched (176 routed, and 8 that went with the
-dead gates), no clock net among them. Run patch_2 built it from a clean
-clone of 7763b1e and signed it off at e7cc24e, which changes only a goal of
-the sign-off configuration: **SIGNOFF PASS** with the frozen table, every
-own script passing (runs/patch_2.rst). Its LEF is release 1.1's byte for
-byte, and a second run gave the same final DEF. The picture below shows
+dead gates), no clock net among them. Release run patch_4 built and
+signed it off from one clean clone of e7cc24e in one uninterrupted run
+with an empty HOME: `make eco-signoff` gave **SIGNOFF PASS** with the
+frozen table and every own script passing, `signoff run --release` gave
+SIGNOFF PASS with 29 groups, and `make eco-handoff-check` passed
+(runs/patch_4.rst). Its final DEF, netlist, database, LEF and views equal
+those of the earlier run patch_2 byte for byte, and its DEF, netlist and
+database those of patch_3 (runs/patch_2.rst), and its LEF and hand-off SDCs are release 1.1's. The
+picture below, drawn from patch_2's final database, shows
 the patch: start cells as outlines, new cells in red and the changed
 nets' wires by layer (`scripts/patch_boxes.py`, `scripts/patch_image.py`).
 
@@ -92,7 +96,7 @@ as well.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20); the three survivors are taken by proofs that pass | runs/mutants.rst, 945d75a; ad08508 |
 | Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built by release 1.1's `make signoff` and read back on its build in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_4, 62a9391; handoff_3, aa361ed |
 
-Release 1.2 (run patch_2, sign-off at e7cc24e) meets every target above
+Release 1.2 (run patch_4, commit e7cc24e) meets every target above
 with release 1.1's figures, but for these: 103,117 placed cells, 62.88%
 final utilization, Vt mix of 26.0% LVT, 1.8% SLVT and 72.2% RVT, TT
 leakage 1,128.24 uW, setup at FF in func +183.9 ps, and synthesis of
@@ -108,17 +112,19 @@ edit of `rtl/`: it is the patch `eco/rounding.patch`, applied to a copy in
 the ECO's build, so that release 1.1 keeps building and being judged from
 `rtl/`, `design.json` and `signoff/torne_sas.toml` as released.
 
-Release 1.2 is signed off by run patch_2: `make eco-signoff THREADS=8`
-from a clean clone with an empty HOME, whose sign-off step ran at e7cc24e,
-gave SIGNOFF PASS on all 28 groups that apply, the frozen group among them
-(142 cells added, 8 removed, 15 resized, none moved, 184 nets rerouted),
-and every own script passed on the ECO's build. Its views were read back
-on that build: every port group 0.04 to 0.06 ps worse than flat. The
-changed bench fails on release 1.1's RTL (0 of 12 runs) and passes on the
-changed RTL, with 100% of lines and branches and mutants at 29 of 30 and
-20 of 20 (runs/eco_function.rst). The release bars passed on patch_2's build too: `signoff run
-signoff/torne_sas_eco1.toml --release` gave SIGNOFF PASS with 29 groups
-(runs/patch_2.rst, section 6).
+Release 1.2 is signed off by release run patch_4, one uninterrupted run
+from a clean clone of e7cc24e with an empty HOME: `make eco-signoff
+THREADS=8` (6,008 s) gave SIGNOFF PASS on all 28 groups that apply, the
+frozen group among them (142 cells added, 8 removed, 15 resized, none
+moved, 184 nets rerouted), and every own script passed on the ECO's
+build; `signoff run signoff/torne_sas_eco1.toml --release` then gave
+SIGNOFF PASS with 29 groups (2,345 s), and `make eco-handoff-check` read
+the views back: every port group 0.04 to 0.06 ps worse than flat. On the
+same build `handoff-check-fails` and `handoff-sdc-fails` failed their
+broken inputs as they must, and the clock-insertion table equals release
+1.1's (runs/patch_4.rst). The changed bench fails on release 1.1's RTL (0
+of 12 runs) and passes on the changed RTL, with 100% of lines and branches
+and mutants at 29 of 30 and 20 of 20 (runs/eco_function.rst).
 
 Release 1.1 is signed off: release run signoff_9, one clean and
 uninterrupted `make signoff THREADS=8` of 62a9391, gave SIGNOFF PASS on all
@@ -142,8 +148,8 @@ modes (runs/handoff_3.rst, runs/handoff_4.rst), `make handoff` with its own chec
 integration notes (doc/integration.rst), the Vt recovery
 (runs/vt_recovery.rst), and the static drop, which the channel straps of
 a4e5068 took from 2.009% to 1.61% on VDD (runs/ir_probe.rst), and release
-1.2's functional ECO with its own checks (runs/patch_2.rst,
-runs/eco_function.rst).
+1.2's functional ECO with its own checks (runs/patch_4.rst,
+runs/patch_2.rst, runs/eco_function.rst).
 
 Open:
 
@@ -178,11 +184,8 @@ Open:
 
 Open for release 1.2:
 
-- patch_2 is not one command from one commit: it ran `make eco-signoff`
-  from a clean clone of 7763b1e, and its clone was moved to e7cc24e before
-  its sign-off step began; e7cc24e changes only the configuration's bound
-  on rerouted nets, which patch_1 had shown to be wrong (176 for 184). A
-  run of the whole target at the final commit is still to be made.
+- Release 1.2's views were read back at the hand-off load (5 fF) only;
+  the 20 fF probe was made for release 1.1 alone (runs/handoff_3.rst).
 - The register comparison models clock gates as an AND of clock and
   enable, so a changed enable shows only in the command's equiv group, and
   it proves one step with free registers, so a register whose new next
