@@ -188,12 +188,36 @@ at 1767bdf with this record and the README's edits not yet committed,
 ``PASS lock 1 of 1`` and ``PASS design 14 of 14``, and the same for
 ``signoff/torne_sas.toml``.
 
-6. Not run
+6. Release 1.1's stage inputs
+=============================
+
+Release 1.1's flow was not run again. Its stages rerun when the content
+stamps of their inputs change (each stamp hashes the stage's scripts,
+settings and the previous stage's stamp). In a clean clone of eb3b8d6,
+with run signoff_9's 15 stage stamps copied into ``build/torne_sas``,
+``make build/torne_sas/final.stamp`` rewrote none of them: every stage
+from synthesis to the final database has release 1.1's inputs. With one
+comment line added to ``flow/pdn.tcl`` in that clone, the same command
+reported ``stamp: 5_pdn.stamp changed`` and every later stamp changed.
+Since 62a9391, the only change to a file that the layout stages read is
+the Makefile's (the ECO's includes, the sign-off step's configuration and
+logs as variables with release 1.1's values as defaults, and ``make ci``
+running both designs' function checks); ``flow/``, ``rtl/``,
+``constraints/``, ``design.json`` and ``signoff/torne_sas.toml`` are
+unchanged. The bench and the model gained the rounding as a choice, half
+up by default, and release 1.1's function checks (lock, design, bench,
+coverage, mutants) run in ``make ci``: run ci_20, ``.ci/run`` in a clean
+clone of eb3b8d6 with an empty HOME and THREADS=4, passed in 1,921 s
+(release 1.1's and release 1.2's function checks, each SIGNOFF PARTIAL
+with lock, design, bench, coverage and mutants passing and lock not
+applicable in the clone, then the flow to legal placement and its checks,
+and the four-state reset simulation).
+
+7. Not run
 ==========
 
 * ``make eco-start-rebuild``: the start existed and matched its hashes,
   so release 1.1 was not built again.
 * The 20 fF read-back of release 1.2's views (release 1.1's was a probe by
   hand, runs/handoff_3.rst).
-* Release 1.1's own ``make signoff`` was not run again; no file that its
-  stages hash has changed since 62a9391.
+* Release 1.1's own ``make signoff`` was not run again (section 6).

@@ -232,10 +232,9 @@ release 1.1 and of release 1.2's changed RTL side by side, the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
-with an empty HOME at commit 7763b1e (run ci_19, 34 minutes) on four
-threads; its two mutant groups together hold about 26 GB. The later commits
-change release 1.2's sign-off goals, the picture scripts, records and
-documents, which CI does not run. Run ci_16 (at
+with an empty HOME at commit eb3b8d6 (run ci_20, 1,921 s) on four
+threads; its two mutant groups together hold about 26 GB. The later
+commits change records and documents only. Run ci_16 (at
 657e311) was started beside the detailed route of run signoff_8 and took
 the memory that route needed (runs/signoff_8.rst).
 
@@ -299,7 +298,7 @@ KLayout.
 | `model/`, `tb/`, `tests/cases/` | Reference model, testbench and directed cases |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Synthesis settings and the flow's own Tcl stages |
-| `scripts/` | Own checks: floorplan and scan, four-state reset, scan shift, lanes, mutant proofs, rounding mutants, layout pictures, region density, the ECO neighbour probe |
+| `scripts/` | Own checks: floorplan and scan, four-state reset, scan shift, lanes, mutant proofs, rounding mutants, layout pictures, region density, the ECO neighbour probe, and the probes of run refprobe_1 (port reference registers, clock nets' capacitance, changed wires beside a net) |
 | `eco/` | Release 1.2: the RTL patch, its synthesis settings, design file and the ECO's scripts and make rules |
 | `signoff/` | Sign-off configurations of releases 1.1 and 1.2, locked limits and pending items |
 | `runs/` | Runs table, run records, pictures and report excerpts; `signoff.csv` is written by `signoff run --record` |
