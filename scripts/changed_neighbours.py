@@ -12,30 +12,24 @@
 # database units; 1000 a um). Fails when the pin, its net or a listed file
 # is missing, or when the victim has no wire.
 
+import os
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
+
 import odb
+
+from route_nets import wire_shapes
 
 GAP_LIMIT = 200
 
 
 def segments(net):
+    """The net's wire segments and patches as (layer, x1, y1, x2, y2)."""
     wire = net.getWire()
     if wire is None:
         return []
-    result = []
-    paths = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    path_shape = odb.dbWirePathShape()
-    paths.begin(wire)
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                continue
-            box = shape.getBox()
-            result.append((shape.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    return result
+    return [shape[1:] for shape in wire_shapes(wire) if shape[0] == "R"]
 
 
 def main():
