@@ -234,7 +234,8 @@ checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
 with an empty HOME at commit eb3b8d6 (run ci_20, 1,921 s) on four
 threads; its two mutant groups together hold about 26 GB. The later
-commits change records and documents only. Run ci_16 (at
+commits change records, documents and a probe script, which CI does not
+run. Run ci_16 (at
 657e311) was started beside the detailed route of run signoff_8 and took
 the memory that route needed (runs/signoff_8.rst).
 
