@@ -155,7 +155,7 @@ $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final_extract.stamp | $(ECO_BUILD)/final.o
 ECO_VIEWS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused \
                  -o $(ECO_BUILD)/final.odb -o $(ECO_BUILD)/final.spef
 
-.PHONY: eco-layout eco-handoff eco-handoff-check eco-signoff eco-signoff-checks
+.PHONY: eco-layout eco-handoff eco-handoff-check eco-handoff-check-load eco-signoff eco-signoff-checks
 
 eco-layout: $(ECO_BUILD)/final.spef
 	$(ECO_VIEWS_MAKE) -j 6 views
@@ -165,6 +165,9 @@ eco-handoff: eco-layout
 
 eco-handoff-check: eco-handoff
 	$(ECO_VIEWS_MAKE) handoff-check
+
+eco-handoff-check-load: eco-handoff
+	$(ECO_VIEWS_MAKE) handoff-check-load
 
 # =============================================================================
 # Sign-off of release 1.2

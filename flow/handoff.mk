@@ -12,7 +12,7 @@ READBACK      := scripts/handoff/readback.sh scripts/handoff/readback.tcl \
                  scripts/handoff/top_netlist.tcl scripts/handoff/readback_table.tcl \
                  flow/gate_enables.tcl
 
-.PHONY: handoff handoff-check handoff-check-fails handoff-sdc-fails clock-insertion
+.PHONY: handoff handoff-check handoff-check-load handoff-check-fails handoff-sdc-fails clock-insertion
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -58,9 +58,19 @@ $(HANDOFF)/torne_sas_%.sdc: $(BUILD)/final.spef constraints/%.sdc $(COMMON) \
 # Port timing of the LEF and Liberty views in an empty top against the flat
 # layout, each corner and mode in sessions of its own
 $(REPORTS)/readback/table.txt: $(HANDOFF_VIEWS) $(READBACK) $(COMMON) constraints/func.sdc constraints/shift.sdc
-	OPENROAD="$(OPENROAD)" READBACK_JOBS=$(READBACK_JOBS) scripts/handoff/readback.sh $(BUILD)
+	READBACK_DIR= READBACK_LOAD= OPENROAD="$(OPENROAD)" READBACK_JOBS=$(READBACK_JOBS) scripts/handoff/readback.sh $(BUILD)
 
 handoff-check: $(REPORTS)/readback/table.txt
+
+# The same read-back with CHECK_LOAD fF on every output in place of the
+# hand-off's 5 fF, in the flat constraints and in the hand-off SDC alike, so
+# that the views' output tables are read away from the load they were
+# written for. Its results go to a folder of their own.
+CHECK_LOAD ?= 20
+
+handoff-check-load: $(HANDOFF_VIEWS) $(READBACK) $(COMMON) constraints/func.sdc constraints/shift.sdc
+	READBACK_DIR=$(REPORTS)/readback_$(CHECK_LOAD)fF READBACK_LOAD=$(CHECK_LOAD) OPENROAD="$(OPENROAD)" \
+	    READBACK_JOBS=$(READBACK_JOBS) scripts/handoff/readback.sh $(BUILD)
 
 # The read-back must fail on views that have lost a port, and on views that
 # are optimistic against the flat layout. Each case copies the flat session's
@@ -99,6 +109,23 @@ handoff-check-fails: $(HANDOFF_VIEWS) $(RELEASE_1_0_VIEW)
 	grep -q 'query_enable' $(READBACK_FAULT)/lost_port/table.txt
 	grep -q 'optimistic' $(READBACK_FAULT)/release_1_0/table.txt
 	@echo "handoff-check-fails: the read-back failed both broken views"
+	# A load that is no load stops the session before it reads anything
+	mkdir -p $(READBACK_FAULT)/bad_load
+	if env BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) READBACK_DIR=$(READBACK_FAULT)/bad_load READBACK_LOAD=0 \
+	        SESSION=flat CORNER=slow MODE=func openroad -no_init -no_splash -threads 1 -exit scripts/handoff/readback.tcl \
+	        > $(READBACK_FAULT)/bad_load/flat.log 2>&1; then \
+	    echo "handoff-check-fails: the read-back took a load of 0 fF"; exit 1; \
+	fi
+	grep 'READBACK_LOAD must be' $(READBACK_FAULT)/bad_load/flat.log
+	# Views read at another load than the layout fail the table
+	mkdir -p $(READBACK_FAULT)/load_mismatch
+	cp $(REPORTS)/readback/flat_func_slow.txt $(REPORTS)/readback/liberty_func_slow.txt $(READBACK_FAULT)/load_mismatch/
+	echo "output_load 20 on 123 ports" >> $(READBACK_FAULT)/load_mismatch/liberty_func_slow.txt
+	if tclsh scripts/handoff/readback_table.tcl $(READBACK_FAULT)/load_mismatch --only func slow > $(READBACK_FAULT)/load_mismatch/table.txt; then \
+	    echo "handoff-check-fails: the table passed views read at another load"; exit 1; \
+	fi
+	grep 'output load 20 in the views, hand-off in the layout' $(READBACK_FAULT)/load_mismatch/table.txt
+	@echo "handoff-check-fails: the read-back failed a bad load and a load mismatch"
 
 # The SDC check must fail on a sourced file, a variable, a computed delay and
 # an empty file, each made from the written functional constraints

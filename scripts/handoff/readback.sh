@@ -4,14 +4,19 @@
 # =============================================================================
 #
 # usage: readback.sh BUILD   (OPENROAD: the command line of a session;
-#                             READBACK_JOBS: corner and mode pairs at once)
+#                             READBACK_JOBS: corner and mode pairs at once;
+#                             READBACK_DIR: results, by default
+#                             BUILD/reports/readback; READBACK_LOAD: a load
+#                             in fF on every output in place of the
+#                             hand-off's, both passed to the sessions)
 
 set -euo pipefail
 
 build=$1
 jobs=${READBACK_JOBS:-3}
 script_dir=$(cd "$(dirname "$0")" && pwd)
-readback_dir=$build/reports/readback
+readback_dir=${READBACK_DIR:-$build/reports/readback}
+export READBACK_DIR=$readback_dir
 mkdir -p "$readback_dir"
 rm -f "$readback_dir"/flat_* "$readback_dir"/liberty_* "$readback_dir"/*.status
 

@@ -11,7 +11,21 @@ set mode    $::env(MODE)
 set kind    [dict get {slow SS typical TT fast FF} $corner]
 set handoff_dir  $build_dir/handoff
 set readback_dir $build_dir/reports/readback
+if {[info exists ::env(READBACK_DIR)] && $::env(READBACK_DIR) ne ""} {
+    set readback_dir [file normalize $::env(READBACK_DIR)]
+}
 file mkdir $readback_dir
+
+# READBACK_LOAD (fF), when set, replaces the load on every output in both
+# sessions: in a copy of the mode's constraints (flat) and in the hand-off
+# SDC as read (views). Unset, both sessions keep the hand-off load.
+set output_load ""
+if {[info exists ::env(READBACK_LOAD)] && $::env(READBACK_LOAD) ne ""} {
+    set output_load $::env(READBACK_LOAD)
+    if {![string is double -strict $output_load] || $output_load <= 0} {
+        error "readback: READBACK_LOAD must be a load in fF above 0, not '$output_load'"
+    }
+}
 set result [open $readback_dir/${session}_${mode}_$corner.txt w]
 
 # =============================================================================
@@ -73,7 +87,22 @@ if {$session eq "flat"} {
     read_db $build_dir/final.odb
     read_spef $build_dir/final.spef
     set ::clock_tree_built 1
-    read_sdc $project_dir/constraints/$mode.sdc
+    set sdc $project_dir/constraints/$mode.sdc
+    if {$output_load ne ""} {
+        set file [open $sdc]
+        set text [read $file]
+        close $file
+        set count [regsub -all -line {^set_load \S+ \[all_outputs\]$} $text "set_load $output_load \[all_outputs\]" text]
+        if {$count != 1} {
+            error "readback: expected one 'set_load ... \[all_outputs\]' in $sdc, found $count"
+        }
+        set sdc $readback_dir/flat_${mode}_$corner.sdc
+        set file [open $sdc w]
+        puts -nonewline $file $text
+        close $file
+    }
+    read_sdc $sdc
+    puts $result "output_load [expr {$output_load eq "" ? "hand-off" : $output_load}]"
 
     # In shift mode scan_en holds every clock gate's test enable at 1, and
     # OpenSTA then passes no edge through the gate, so the registers behind
@@ -177,6 +206,7 @@ if {$session eq "flat"} {
     close $file
     set command ""
     set constraints ""
+    set loads 0
     foreach line [split $text \n] {
         append command $line \n
         if {![info complete $command]} {
@@ -193,10 +223,17 @@ if {$session eq "flat"} {
             set command [format "set_%s_delay %.4f -clock %s%s%s\n" $direction $delay $clock $middle $rest]
         } elseif {[regexp {^current_design|get_cells|get_pins|get_nets|get_lib_cells|reference_pin} $command]} {
             set command ""
+        } elseif {$output_load ne "" && [regexp {^set_load -pin_load \S+ (.*)$} [string trim $command] -> rest]} {
+            set command "set_load -pin_load $output_load $rest\n"
+            incr loads
         }
         append constraints $command
         set command ""
     }
+    if {$output_load ne "" && $loads == 0} {
+        error "readback: no set_load -pin_load in $handoff_dir/torne_sas_$mode.sdc to replace"
+    }
+    puts $result "output_load [expr {$output_load eq "" ? "hand-off" : "$output_load on $loads ports"}]"
     set file [open $readback_dir/liberty_${mode}_$corner.sdc w]
     puts -nonewline $file $constraints
     close $file

@@ -20,10 +20,14 @@ if {$option eq "--only"} {
 }
 set pessimism_limit 10.0
 set faults  {}
+# Output load of each result file, as its session states it; a file without
+# the line was read at the hand-off load
+set loads   {}
 
 proc read_result {path} {
-    global faults
+    global faults loads
     set slacks {}
+    dict set loads [file tail $path] hand-off
     if {![file readable $path]} {
         lappend faults "no result $path"
         return $slacks
@@ -34,6 +38,9 @@ proc read_result {path} {
             mean -
             supplies -
             gate_enables_held_low {}
+            output_load {
+                dict set loads [file tail $path] [lindex $line 1]
+            }
             ports {
                 dict set slacks [lindex $line 1] ports [lindex $line 2]
             }
@@ -92,6 +99,10 @@ foreach mode $modes {
         set results [dict create \
             liberty [read_result $readback_dir/liberty_${mode}_$corner.txt] \
             flat    [read_result $readback_dir/flat_${mode}_$corner.txt]]
+        set pair_loads [list [dict get $loads liberty_${mode}_$corner.txt] [dict get $loads flat_${mode}_$corner.txt]]
+        if {[lindex $pair_loads 0] ne [lindex $pair_loads 1]} {
+            lappend faults "$mode $corner: output load [lindex $pair_loads 0] in the views, [lindex $pair_loads 1] in the layout"
+        }
         set names [concat [dict keys [dict get $results liberty]] [dict keys [dict get $results flat]]]
         foreach group [lsort -unique $names] {
             set counts {}
@@ -126,6 +137,10 @@ foreach mode $modes {
 puts "Worst port slack in ps of the Liberty views (late for setup, early for hold)"
 puts "and of the flat layout with its SPEF; diff = view - flat"
 puts "(* the view is optimistic; ! the view is pessimistic by over $pessimism_limit ps)"
+set other_loads [lsearch -all -inline -not -exact [lsort -unique [dict values $loads]] hand-off]
+if {[llength $other_loads] > 0} {
+    puts "output load in fF on every output, in place of the hand-off's: [join $other_loads {, }]"
+}
 puts ""
 puts [format "%-6s %-8s %-14s  %9s %9s %8s  %9s %9s %8s" mode corner group \
     "setup lib" "flat" "diff" "hold lib" "flat" "diff"]
