@@ -148,7 +148,11 @@ load in both modes at the three corners, and at 20 fF on every output in
 func mode at SS, TT and FF and shift mode at SS and FF (0.04 to 0.08 ps
 worse than flat); with tables that
 followed the driving cell alone away from 5 fF, that probe had found the
-late views up to 4.65 ps optimistic for output setup at SS.
+late views up to 4.65 ps optimistic for output setup at SS. ``make
+handoff-check-load`` now makes that read-back at ``CHECK_LOAD`` fF (20 by
+default) on every output; run handoff_5 read release 1.1's and release
+1.2's views at 20 fF in both modes at SS, TT and FF: 0.03 to 0.08 ps
+worse than flat.
 
 2.3 Read-back
 -------------
@@ -488,7 +492,8 @@ The items below stand open for integration.
 * The shares of the 2% drop limit between the chip and the block are still
   to be set; the block alone takes 1.61% on VDD and 1.69% on VSS.
 * The Liberty views of release 1.1 were read back with the hand-off's
-  driver (``BUFx2_ASAP7_75t_L``) only, at 5 fF and, in one probe, 20 fF; a
+  driver (``BUFx2_ASAP7_75t_L``) only, at 5 fF and 20 fF (runs handoff_3
+  and handoff_5; release 1.2's in handoff_5 as well); a
   chip driver of another strength sees the block's input wires slightly
   differently (section 2.2). The top must set the derate of the block's
   cell to 1.0.

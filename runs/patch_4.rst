@@ -218,6 +218,7 @@ and the four-state reset simulation).
 
 * ``make eco-start-rebuild``: the start existed and matched its hashes,
   so release 1.1 was not built again.
-* The 20 fF read-back of release 1.2's views (release 1.1's was a probe by
-  hand, runs/handoff_3.rst).
+* The 20 fF read-back of release 1.2's views was not part of this run; it
+  was made afterwards on this build by ``make eco-handoff-check-load``
+  (run handoff_5).
 * Release 1.1's own ``make signoff`` was not run again (section 6).

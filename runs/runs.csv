@@ -62,3 +62,4 @@ ci_19,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clea
 refprobe_1,probe (port reference),8,,,,,,,,,,,,scripts/reference_register.tcl on signoff_9 (release 1.1) and patch_2 (release 1.2) final layouts in both modes at SS TT FF plus release 1.2 with release 1.1's reference register; scripts/spef_clock_caps.py and scripts/changed_neighbours.py: the core_clk port groups move up to 1.16 ps because the register nearest the mean clock arrival changed at SS and FF (36 clock nets gained coupling; mean moved 1 to 22 fs); with the old reference the slacks equal release 1.1's within 0.01 ps; scan_in_ring -0.42 ps from new wires beside its last net
 patch_4,release (functional ECO; one commit),8,103117,18507,77,15687,225.56 x 161.46,62.88,0.2,0.0,1.9,0,0,clean clone of e7cc24e with an empty HOME; uninterrupted: make eco-signoff THREADS=8 10:48 to 12:28 (6008 s) exit 0 with SIGNOFF PASS (28 groups; frozen 142 added 8 removed 15 resized 0 moved 184 nets rerouted) and every own script passing; signoff run --release SIGNOFF PASS (29 groups; 2345 s); make eco-handoff-check PASS (568 s; every group 0.04 to 0.06 ps worse than flat); final DEF netlist database LEF and views equal to patch_2's byte for byte; then handoff-check-fails handoff-sdc-fails and clock-insertion on its build passed (clock insertion table equal to release 1.1's)
 ci_20,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at eb3b8d6 with THREADS=4 (release 1.1's and release 1.2's function checks side by side): .ci/run passed in 1921 s
+handoff_5,hand-off read-back at 20 fF,8,,,,,,,,,,,,make eco-handoff-check-load THREADS=4 READBACK_JOBS=3 on patch_4's build (release 1.2) and scripts/handoff/readback.sh with READBACK_LOAD=20 on signoff_9's build (release 1.1) at ed043cc: both PASS with every group in both modes at SS TT FF 0.03 to 0.08 ps worse than flat; release 1.1's figures equal handoff_3's hand probe; handoff-check-fails passed with the new bad-load and load-mismatch cases

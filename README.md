@@ -174,7 +174,9 @@ Open:
   driver delay taken off the input wires is that of `BUFx2_ASAP7_75t_L`
   into the pin's capacitance, so a chip driver of another strength sees
   the block's input wires slightly differently; loads other than 5 and
-  20 fF were not read back (doc/integration.rst, section 2.2). The top must
+  20 fF were not read back (doc/integration.rst, section 2.2). At 20 fF
+  (`make handoff-check-load`, run handoff_5) both releases' views read
+  0.03 to 0.08 ps worse than flat in both modes at SS, TT and FF. The top must
   set the derate of the block's cell to 1.0.
 - The ECO's path is chosen by a wall-clock limit (`ECO_TIME_LIMIT`, 30
   minutes): on a faster machine the first attempt over the old wires could
@@ -184,8 +186,6 @@ Open:
 
 Open for release 1.2:
 
-- Release 1.2's views were read back at the hand-off load (5 fF) only;
-  the 20 fF probe was made for release 1.1 alone (runs/handoff_3.rst).
 - The register comparison models clock gates as an AND of clock and
   enable, so a changed enable shows only in the command's equiv group, and
   it proves one step with free registers, so a register whose new next
@@ -234,7 +234,8 @@ checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
 with an empty HOME at commit eb3b8d6 (run ci_20, 1,921 s) on four
 threads; its two mutant groups together hold about 26 GB. The later
-commits change records, documents and a probe script, which CI does not
+commits change records, documents, probe scripts and the read-back at
+another load (handoff.mk, scripts/handoff), which CI does not
 run. Run ci_16 (at
 657e311) was started beside the detailed route of run signoff_8 and took
 the memory that route needed (runs/signoff_8.rst).
@@ -281,7 +282,9 @@ GDS, LEF, SPEF and the Liberty views with the release's own rules, compares
 every wire with the start (`make eco-wire-compare`), and runs `signoff run
 signoff/torne_sas_eco1.toml --record` and the own scripts on the ECO's
 build (`make eco-signoff-checks`). `make eco-handoff eco-handoff-check`
-copies and reads back the views. `make eco-start-fails` and `make
+copies and reads back the views, and `make eco-handoff-check-load` (as
+`make handoff-check-load` for release 1.1) reads them back with
+`CHECK_LOAD` fF, 20 by default, on every output. `make eco-start-fails` and `make
 eco-wire-compare-fails` show the start check and the wire comparison
 failing on a changed start and on a lost clock wire.
 
