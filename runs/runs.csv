@@ -63,3 +63,4 @@ refprobe_1,probe (port reference),8,,,,,,,,,,,,scripts/reference_register.tcl on
 patch_4,release (functional ECO; one commit),8,103117,18507,77,15687,225.56 x 161.46,62.88,0.2,0.0,1.9,0,0,clean clone of e7cc24e with an empty HOME; uninterrupted: make eco-signoff THREADS=8 10:48 to 12:28 (6008 s) exit 0 with SIGNOFF PASS (28 groups; frozen 142 added 8 removed 15 resized 0 moved 184 nets rerouted) and every own script passing; signoff run --release SIGNOFF PASS (29 groups; 2345 s); make eco-handoff-check PASS (568 s; every group 0.04 to 0.06 ps worse than flat); final DEF netlist database LEF and views equal to patch_2's byte for byte; then handoff-check-fails handoff-sdc-fails and clock-insertion on its build passed (clock insertion table equal to release 1.1's)
 ci_20,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at eb3b8d6 with THREADS=4 (release 1.1's and release 1.2's function checks side by side): .ci/run passed in 1921 s
 handoff_5,hand-off read-back at 20 fF,8,,,,,,,,,,,,make eco-handoff-check-load THREADS=4 READBACK_JOBS=3 on patch_4's build (release 1.2) and scripts/handoff/readback.sh with READBACK_LOAD=20 on signoff_9's build (release 1.1) at ed043cc: both PASS with every group in both modes at SS TT FF 0.03 to 0.08 ps worse than flat; release 1.1's figures equal handoff_3's hand probe; handoff-check-fails passed with the new bad-load and load-mismatch cases
+ci_21,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at d4d144f with THREADS=4 (release 1.1's and release 1.2's function checks side by side): .ci/run passed in 1827 s

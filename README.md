@@ -232,11 +232,9 @@ release 1.1 and of release 1.2's changed RTL side by side, the
 flow from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
 check, and the four-state reset simulation. It passed from a clean clone
-with an empty HOME at commit eb3b8d6 (run ci_20, 1,921 s) on four
+with an empty HOME at commit d4d144f (run ci_21, 1,827 s) on four
 threads; its two mutant groups together hold about 26 GB. The later
-commits change records, documents, probe scripts and the read-back at
-another load (handoff.mk, scripts/handoff), which CI does not
-run. Run ci_16 (at
+commits change records only. Run ci_16 (at
 657e311) was started beside the detailed route of run signoff_8 and took
 the memory that route needed (runs/signoff_8.rst).
 
