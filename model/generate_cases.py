@@ -129,8 +129,9 @@ def directed_groups(generator):
 # Under half to even every block of a head then scores 8C and the list is in
 # block order, and a probe entry one higher or lower moves its block to the
 # top or the bottom of the list. The two rules part only on a tie above an even
-# integer. On a tie above an odd one, a negative sum or 255.5 they agree, and
-# those probes hold the tie logic to the entry that both rules give.
+# integer, where the half-up entry is one higher and its list is not in block
+# order, so a build that rounds half to even gives another list. On a tie
+# above an odd one, a negative sum or 255.5 they agree.
 
 FILLER_SHIFT = 0
 
@@ -338,10 +339,11 @@ def check_tie_coverage(groups):
 
 
 def check_rounding_examples():
-    cases = [(1, 5, 2), (1, 7, 4), (1, -1, 0), (1, -3, 0), (1, 509, 254), (1, 511, 255),
-             (4, 40, 2), (4, 56, 4), (4, 41, 3)]
+    cases = [(1, 5, 3), (1, 7, 4), (1, -1, 0), (1, -3, 0), (1, 509, 255), (1, 511, 255),
+             (4, 40, 3), (4, 56, 4), (4, 41, 3), (0, 5, 5)]
     for shift, value, expected in cases:
-        assert model.table_entry(0, value, shift, model.HALF_EVEN) == expected, (shift, value)
+        assert model.table_entry(0, value, shift) == expected, (shift, value)
+    assert model.table_entry(0, 5, 1, model.HALF_EVEN) == 2
     for shift in range(16):
         for value in range(-70000, 70000, 97):
             rounding = (1 << (shift - 1)) if shift > 0 else 0
@@ -393,7 +395,7 @@ def main():
     groups = directed_groups(generator)
     os.makedirs(CASES, exist_ok=True)
     write_groups("directed", groups)
-    write_hex("directed_lists.hex", 32, list_words(groups, 0, model.HALF_EVEN))
+    write_hex("directed_lists.hex", 32, list_words(groups, 0, model.HALF_UP))
 
     ties = tie_groups()
     for group in ties:
@@ -401,7 +403,7 @@ def main():
     check_tie_coverage(ties)
     assert len(ties) <= 8 and len(groups) + len(ties) <= 16
     write_groups("rounding", ties)
-    write_hex("rounding_lists.hex", 32, list_words(ties, 0, model.HALF_EVEN))
+    write_hex("rounding_lists.hex", 32, list_words(ties, 0, model.HALF_UP))
 
     for number, group in enumerate(ties):
         for head in group.tie_heads:

@@ -11,9 +11,9 @@ CENTROIDS = 16
 DIMENSIONS = 128
 CONFIG_BITS = 176
 
-# Rounding of a table entry: half to even from release 1.2 on. Releases 1.0
-# and 1.1 rounded half up, which the case generator keeps to show where the
-# two rules part.
+# Rounding of a table entry: half up. Releases 1.2 and 1.3 were built
+# rounding half to even, which the case generator keeps to show where the two
+# rules part.
 HALF_UP = "half_up"
 HALF_EVEN = "half_even"
 
@@ -66,7 +66,7 @@ def signed8(value):
     return value - 0x100 if value & 0x80 else value
 
 
-def rounded_shift(value, shift, rounding=HALF_EVEN):
+def rounded_shift(value, shift, rounding=HALF_UP):
     if shift == 0:
         return value
     quotient = value >> shift
@@ -79,7 +79,7 @@ def rounded_shift(value, shift, rounding=HALF_EVEN):
     return quotient
 
 
-def table_entry(dot, bias, shift, rounding=HALF_EVEN):
+def table_entry(dot, bias, shift, rounding=HALF_UP):
     return min(255, max(0, rounded_shift(dot + bias, shift, rounding)))
 
 
@@ -87,7 +87,7 @@ def subspace_dot(query, centroid, subspace):
     return sum(query[16 * subspace + d] * centroid[d] for d in range(16))
 
 
-def lookup_table(query, codebook, bias, shift, rounding=HALF_EVEN):
+def lookup_table(query, codebook, bias, shift, rounding=HALF_UP):
     table = []
     for index in range(SUBSPACES * CENTROIDS):
         dot = subspace_dot(query, codebook[index], index // CENTROIDS)
@@ -104,7 +104,7 @@ def ranked_blocks(scores, length):
     return order[:min(TOP_K, length)]
 
 
-def head_list(query, codebook, codes, configuration, head, rounding=HALF_EVEN):
+def head_list(query, codebook, codes, configuration, head, rounding=HALF_UP):
     table = lookup_table(query, codebook, configuration.biases[head], configuration.shifts[head], rounding)
     scores = [block_score(table, codes[block]) for block in range(configuration.length)]
     return ranked_blocks(scores, configuration.length)
@@ -173,11 +173,11 @@ class Group:
         self.queries = queries
         self.reserved = reserved
 
-    def lists(self, rounding=HALF_EVEN):
+    def lists(self, rounding=HALF_UP):
         return [head_list(self.queries[h], self.codebook, self.codes, self.configuration, h, rounding)
                 for h in range(HEADS)]
 
-    def requests(self, sequence, rounding=HALF_EVEN):
+    def requests(self, sequence, rounding=HALF_UP):
         words = []
         for head, blocks in enumerate(self.lists(rounding)):
             words.append([request_word(block, head, rank, sequence) for rank, block in enumerate(blocks)])

@@ -45,6 +45,7 @@ module lut_builder #(
     logic          in_ready;
     logic          ready;
     logic          accepted;
+    logic          taken;
     logic [2:0]    beat_count;
     logic [2:0]    beats_held;
     logic          query_full;
@@ -71,15 +72,17 @@ module lut_builder #(
     assign accepted    = in_valid && in_ready;
     assign query_full  = beat_count[2];
 
-    // One beat may be in the input register and one more at the port, so
-    // ready stays high only while both fit into the buffer.
+    // After this edge the buffer holds the beats held and the one accepted
+    // from the input register, and the input register holds the beat taken
+    // at the port now. Ready stays high while one more beat fits.
     assign beats_held = query_consumed ? 3'd0 : beat_count;
+    assign taken      = query_valid && query_ready;
 
     always_ff @(posedge clock) begin
         if (reset) begin
             ready <= 1'b1;
         end else begin
-            ready <= (4'(beats_held) + 4'(accepted) + 4'(ready)) <= 4'd3;
+            ready <= (4'(beats_held) + 4'(accepted) + 4'(taken)) <= 4'd3;
         end
     end
 
@@ -370,15 +373,8 @@ module lut_builder #(
         total          <= total_next;
     end
 
-    // Shift and saturation, rounded half to even. The half added with the
-    // bias rounds a tie up; a tie leaves the low shift bits of the total zero,
-    // and its quotient rounded up is then odd exactly when the quotient below
-    // it is even, so clearing bit 0 gives the even one. Saturation reads the
-    // quotient before that clear, which cannot cross 0 or 255.
-    logic tie;
-
+    // Shift and saturation. The half added with the bias rounds half up.
     assign shifted = total >>> shift;
-    assign tie     = (shift != '0) && ((total & ((21'sd1 <<< shift) - 21'sd1)) == '0);
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -395,7 +391,7 @@ module lut_builder #(
         end else if (shifted > 21'sd255) begin
             table_write_data <= 8'd255;
         end else begin
-            table_write_data <= {shifted[7:1], shifted[0] && !tie};
+            table_write_data <= shifted[7:0];
         end
     end
 

@@ -41,7 +41,6 @@ module ring_config (
     logic [CONFIG_BITS-1:0] hold_data;
     logic                   hold_valid;
     logic                   hold_clock;
-    logic                   pending;
     logic                   request;
     logic                   acknowledge_synchronized;
     logic                   need_synchronized;
@@ -95,17 +94,18 @@ module ring_config (
     // Load takes a byte shifted on the same beat
     assign load_data = in_valid ? {chain[CONFIG_BITS-9:0], in_data} : chain[CONFIG_BITS-1:0];
 
-    // Handshake state
+    // Handshake state. The request rises at the edge that writes the hold
+    // register, so a run of loads cannot hold it off, and the hold register
+    // stays unchanged until the handshake is idle again.
     assign idle          = !request && !acknowledge_synchronized;
     assign staged_write  = in_load && !idle;
     assign hold_write    = idle && (in_load || staged_valid);
-    assign raise_request = idle && !in_load && !staged_valid && hold_valid && (pending || need_synchronized);
+    assign raise_request = idle && (hold_write || (hold_valid && need_synchronized));
 
     always_ff @(posedge ring_clock) begin
         if (ring_reset) begin
             staged_valid <= 1'b0;
             hold_valid   <= 1'b0;
-            pending      <= 1'b0;
             request      <= 1'b0;
         end else begin
             if (staged_write) begin
@@ -116,12 +116,6 @@ module ring_config (
 
             if (hold_write) begin
                 hold_valid <= 1'b1;
-            end
-
-            if (hold_write) begin
-                pending <= 1'b1;
-            end else if (raise_request) begin
-                pending <= 1'b0;
             end
 
             if (raise_request) begin

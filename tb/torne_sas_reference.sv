@@ -69,7 +69,7 @@ package torne_sas_reference;
     // Table and score
     // -------------------------------------------------------------------------
 
-    localparam string ROUNDING = "half to even";
+    localparam string ROUNDING = "half up";
 
     function automatic int table_entry(logic [1023:0] query, logic [127:0] centroid, int subspace,
                                        int bias, int shift);
@@ -78,19 +78,14 @@ package torne_sas_reference;
         int dot;
         int rounding;
         int value;
-        int remainder;
         dot = 0;
         for (int d = 0; d < 16; d++) begin
             query_value = query[8 * (16 * subspace + d) +: 8];
             centroid_value = centroid[8 * d +: 8];
             dot += int'(query_value) * int'(centroid_value);
         end
-        value = (dot + bias) >>> shift;
-        if (shift > 0) begin
-            remainder = dot + bias - (value <<< shift);
-            rounding = 1 << (shift - 1);
-            if (remainder > rounding || (remainder == rounding && value % 2 != 0)) value++;
-        end
+        rounding = (shift > 0) ? (1 << (shift - 1)) : 0;
+        value = (dot + bias + rounding) >>> shift;
         if (value < 0) value = 0;
         if (value > 255) value = 255;
         return value;

@@ -41,13 +41,13 @@ cd "$project_dir" || exit 1
 
 # name|perl substitution, which must match exactly once
 mutants=(
-    "tie_zero|s/assign tie     = \(shift != '0\) && .*;/assign tie     = 1'b0;/"
-    "tie_one|s/assign tie     = \(shift != '0\) && .*;/assign tie     = 1'b1;/"
-    "shift_term_dropped|s/assign tie     = \(shift != '0\) && /assign tie     = /"
-    "mask_one_bit_narrower|s/\(21'sd1 <<< shift\) - 21'sd1/(21'sd1 <<< (5'(shift) - 5'd1)) - 21'sd1/"
-    "mask_one_bit_wider|s/\(21'sd1 <<< shift\) - 21'sd1/(21'sd1 <<< (5'(shift) + 5'd1)) - 21'sd1/"
-    "clear_inverted|s/shifted\[0\] && !tie\}/shifted[0] && tie}/"
-    "clear_after_saturation|s/table_write_data <= 8'd255;/table_write_data <= {7'h7f, !tie};/"
+    "half_to_even|s/table_write_data <= shifted\[7:0\];/table_write_data <= {shifted[7:1], shifted[0] \&\& !((shift != '0) \&\& ((total \& ((21'sd1 <<< shift) - 21'sd1)) == '0))};/"
+    "half_down|s/: \(17'd1 << \(shift - 4'd1\)\);/: (17'd1 << (shift - 4'd1)) - 17'd1;/"
+    "no_half|s/: \(17'd1 << \(shift - 4'd1\)\);/: 17'd0;/"
+    "half_at_shift_zero|s/\(shift == '0\) \? 17'd0 :/(shift == '0) ? 17'd1 :/"
+    "half_one_bit_low|s/\(17'd1 << \(shift - 4'd1\)\)/(17'd1 << (shift - 4'd2))/"
+    "half_one_bit_high|s/\(17'd1 << \(shift - 4'd1\)\)/(17'd1 << shift)/"
+    "logical_shift|s/assign shifted = total >>> shift;/assign shifted = total >> shift;/"
 )
 
 # =============================================================================
@@ -111,8 +111,8 @@ judge() {
 # Inputs
 # =============================================================================
 
-if [ ! -f "$rtl_dir/lut_builder.sv" ] || ! grep -q 'assign tie ' "$rtl_dir/lut_builder.sv"; then
-    echo "rounding mutants: FAIL ($rtl_dir/lut_builder.sv has no tie term)"
+if [ ! -f "$rtl_dir/lut_builder.sv" ] || ! grep -q 'assign round ' "$rtl_dir/lut_builder.sv"; then
+    echo "rounding mutants: FAIL ($rtl_dir/lut_builder.sv has no rounding term)"
     exit 1
 fi
 for tool in verilator perl python3 timeout; do
