@@ -329,9 +329,10 @@ check-constraints-fails: $(BUILD)/8_legal.odb
 
 check-floorplan-fails: $(BUILD)/8_legal.odb $(BUILD)/5_pdn.odb
 	$(OPENROAD) tests/cases/floorplan_mutation.tcl
-	if CHECK_DB=$(BUILD)/mutated.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_fails.log; \
+	if CHECK_DB=$(BUILD)/mutated.odb CHECK_SIZE_DB=$(BUILD)/mutated_size.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_fails.log; \
 	then echo "check_floorplan passed a broken design"; exit 1; fi
 	grep -E '^FAIL' $(LOGS)/check_floorplan_fails.log
+	grep -E '^FAIL  utilization' $(LOGS)/check_floorplan_fails.log
 
 early: $(BUILD)/8_legal.odb
 	signoff run signoff/torne_sas.toml --early $(BUILD)/8_legal.odb --out build/signoff/early
@@ -368,6 +369,7 @@ signoff-checks:
 	$(call signoff_step,four_state_netlist,scripts/four_state/run.sh --netlist $(BUILD)/final.v) & \
 	$(call signoff_step,scan_shift,scripts/scan_shift/run.sh $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt) & \
 	$(call signoff_step,four_state_rtl,scripts/four_state/run.sh); \
+	$(call signoff_step,bench_lanes_16,scripts/lanes/run.sh --lanes 16 -j 4 --work build/lanes); \
 	$(call signoff_step,eco_wire_compare,$(MAKE) --no-print-directory eco-wire-compare); \
 	$(call signoff_step,clock_insertion,rm -f $(REPORTS)/clock_insertion.txt && $(MAKE) --no-print-directory clock-insertion); \
 	$(call signoff_step,floorplan,env CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl); \

@@ -51,8 +51,8 @@ foreach inst [[[$sized getChip] getBlock] getInsts] {
 }
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($utilization - 0.56) <= 0.01}] utilization \
-    [format "%.2f %% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; target 56 +/- 1)" \
+verdict [expr {$utilization >= 0.55 && $utilization <= 0.56}] utilization \
+    [format "%.3f %% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; target 55 to 56.00)" \
         [expr {100 * $utilization}] $cell_area $macro_area $core_area]
 
 set macros {}

@@ -22,18 +22,53 @@ set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer [expr {[$die xMax] - 240}] 80000 [$die xMax] 80024
 
-# Chain 7 opened at its tenth flop
+# Chain 7 opened at its tenth flop, through the port and hold buffers
 set net   [[$block findBTerm "scan_in\[7\]"] getNet]
 set count 0
 while {$count < 10} {
+    set flop ""
+    set buffer ""
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
             set flop [$iterm getInst]
+        } elseif {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
         }
     }
-    set net [[$flop findITerm QN] getNet]
-    incr count
+    if {$flop ne ""} {
+        set net [[$flop findITerm QN] getNet]
+        incr count
+    } elseif {$buffer ne ""} {
+        set net [[$buffer findITerm Y] getNet]
+    } else {
+        error "floorplan mutation: chain 7 ends at net [$net getName]"
+    }
 }
 [$flop findITerm SI] disconnect
 
 write_db $::env(BUILD_DIR)/mutated.odb
+
+# Cells added to the sized design until it starts above 56%
+set sized [odb::dbDatabase_create]
+odb::read_db $sized $::env(BUILD_DIR)/5_pdn.odb
+set sized_block [[$sized getChip] getBlock]
+set core        [$sized_block getCoreArea]
+set core_area   [expr {double([$core dx]) * [$core dy]}]
+set used        0.0
+foreach inst [$sized_block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set decap  [$sized findMaster DECAPx10_ASAP7_75t_R]
+if {$decap eq "NULL"} {
+    error "floorplan mutation: no DECAPx10_ASAP7_75t_R in the sized design's libraries"
+}
+set added 0
+while {$used <= 0.5605 * $core_area} {
+    odb::dbInst_create $sized_block $decap "utilization_mutation_$added"
+    set used [expr {$used + double([$decap getWidth]) * [$decap getHeight]}]
+    incr added
+}
+puts "floorplan mutation: $added DECAPx10 cells added, [format %.3f [expr {100 * $used / $core_area}]] % before repair"
+odb::write_db $sized $::env(BUILD_DIR)/mutated_size.odb
