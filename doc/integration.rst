@@ -455,13 +455,14 @@ until the memories' own layouts are merged.
 ==============
 
 Release 1.2 changes the block's function only: a table entry is rounded
-half to even, where releases 1.0 and 1.1 round it half up (TORNE-SAS
-interface, section 5.1). Ports, register map, configuration, latency,
-throughput, modes and constraints are those of release 1.1. The change is
-made by a functional ECO on release 1.1's final layout, the one that the die
-integrates. Outline, pins, clock tree, power grid and every start cell stay
-where they are, and only the nets whose pins the patch changed are routed
-again.
+half to even, where releases 1.0 and 1.1 round it half up. The requirements
+ask for half up, so release 1.2's rounding does not meet them, and release
+1.3 rounds half up again (section 13). Ports, register map, configuration,
+latency, throughput, modes and constraints are those of release 1.1. The
+change is made by a functional ECO on release 1.1's final layout, the one
+that the die integrates. Outline, pins, clock tree, power grid and every
+start cell stay where they are, and only the nets whose pins the patch
+changed are routed again.
 
 For the die, the pins and the LEF are unchanged: the ECO's abstract is byte
 for byte release 1.1's, and so are both hand-off SDCs. The netlist, GDS,
@@ -483,22 +484,21 @@ layout.
 13 Release 1.3
 ==============
 
-Release 1.3 is release 1.2's function built from its RTL: a table entry is
-rounded half to even (TORNE-SAS interface, section 5.1), with release
-1.2's ports, register map, configuration, latency, throughput, modes and
-constraints. The floorplan, pins, macros, power grid, clock tree and flow
-settings are release 1.1's, so the die sees the same outline and pins. On
-a development build of release 1.3 (run dev13_1) the abstract equals
-release 1.2's byte for byte, and both hand-off SDCs equal release 1.2's
-but for each clock's reference register, which the constraints choose on
-each layout as the register nearest the clock's mean arrival. Every cell
-is placed and routed anew, so the netlist, GDS, SPEF and Liberty views are
-new, and the port groups' timing moves against release 1.2's: on that
-build by up to 124 ps of setup, for example fetch_out at SS from +21.85
-to +143.91 ps, where the core reset's branch to ``fetch_valid`` lost a
-chain of two buffers and its register's clock arrives 38.9 ps earlier. The
-top must take release 1.3's views with release 1.3's layout. Release 1.3
-is not yet signed off; the release run repeats these comparisons.
+Release 1.3 rounds a table entry half up, as releases 1.0 and 1.1 do and
+the requirements ask, and repairs two rules of the ports (TORNE-SAS
+interface, sections 2.1 and 7). ``query_ready`` stays high while the buffer
+can take a beat, so a source that raises valid at any rate has its fourth
+beat taken, where release 1.1's ready could alternate against a source of
+half rate and hang. The ring raises its request at the edge that writes the
+hold register, so a load line held high for several cycles no longer holds
+off the core copy past the commit latency of 10 ``ring_clk`` cycles. A top
+that waits 10 ``ring_clk`` cycles after a load before the next frame's
+first beat, as the interface asks, needs no other change. Ports, register
+map, configuration, latency, throughput, modes and constraints are release
+1.1's, and so are the floorplan, pins, macros, power grid, clock tree and
+flow settings. Every cell is placed and routed anew, so the netlist, GDS,
+SPEF and Liberty views are new, and the top must take release 1.3's views
+with release 1.3's layout.
 
 14 Open items
 =============

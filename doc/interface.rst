@@ -59,8 +59,12 @@ on valid. A source may raise or lower it in any cycle, and only transferred
 beats count. A ready output never depends on valid in the same cycle, because
 it is a flop ANDed with the inverted internal reset. A ready output can also
 fall for a cycle ahead of a condition that it anticipates, such as a full
-query buffer, so a source must not rely on ready staying high. The fetch port
-and the ring have no ready. A fetch request is one cycle of ``fetch_valid``,
+query buffer, so a source must not rely on ready staying high.
+``query_ready`` is high after every edge after which the buffer and its input
+flop together hold at most three beats of the query, and low otherwise. It
+therefore falls only for the beat that fills the buffer, and whatever the
+rate of valid, each beat of a query is taken at the first edge at which valid
+is high once the buffer is free. The fetch port and the ring have no ready. A fetch request is one cycle of ``fetch_valid``,
 and a ring beat is one cycle of ``ring_in_valid``.
 
 2.2 Internal resets
@@ -93,7 +97,9 @@ head g = n / 8 (integer division).
 
 The query buffer holds one query. After a query's fourth beat is taken, the
 buffer takes no beat of the next query until the build of the first has read
-the buffer for the last time, and ``query_ready`` is low meanwhile. The build
+the buffer for the last time, and ``query_ready`` is low meanwhile. This is at
+least 2,048 / MAC_LANES cycles after the later of the query's fourth beat and
+the last codebook beat of its frame. The build
 of query n starts once frame g's codebook has been loaded and the build table
 is free, so a query can wait in the buffer for a long time.
 
@@ -142,37 +148,33 @@ stream waits.
 For query head h of KV head g, with the biases, shifts and L in force for g,
 the block computes the items below.
 
-* Table entry 16s+c = sat_u8(rne((dot(q_s, centroid 16s+c) + bias_h) /
-  2^shift_h)), for subspace s = 0 to 7 and centroid c = 0 to 15. Here q_s is
-  dimensions 16s to 16s+15 of the query and the dot product is exact. rne
-  gives the nearest integer and, for a value exactly halfway between two
-  integers, the even one. For shift_h = 0 the value is exact. sat_u8 clamps
-  the rounded value to 0 to 255.
+* Table entry 16s+c = sat_u8((dot(q_s, centroid 16s+c) + bias_h + round)
+  >>> shift_h), for subspace s = 0 to 7 and centroid c = 0 to 15. Here q_s is
+  dimensions 16s to 16s+15 of the query and the dot product is exact,
+  ``>>>`` is an arithmetic right shift, and round is 2^(shift_h-1) for
+  shift_h > 0 and 0 otherwise, so a value halfway between two integers is
+  rounded up. sat_u8 clamps the shifted value to 0 to 255.
 * Score of block j = the sum over s of entry 16s + code_j[s], in 11 bits.
 * The list of the head is the min(64, L) blocks j < L with the highest scores,
   ties going to the lower block index. Rank 0 is the best.
 
-The table entry above is that of releases 1.2 and 1.3. Releases 1.0 and 1.1
-round half up, and their entry is sat_u8((dot(q_s, centroid 16s+c) + bias_h + round)
->>> shift_h), where ``>>>`` is an arithmetic right shift and round is
-2^(shift_h-1) for shift_h > 0 and 0 otherwise. The two rules differ only on a
-value halfway above an even integer, where the half-to-even entry is one lower
-unless both saturate. The table below gives examples of the entry for a sum
-(dot product plus bias).
+The table below gives examples of the entry for a sum (dot product plus
+bias).
 
-===== ====== ==================== ====================
-Shift Sum    Releases 1.2 and 1.3 Releases 1.0 and 1.1
-===== ====== ==================== ====================
-1     5      2                    3
-1     7      4                    4
-1     -1     0                    0
-1     -3     0                    0
-1     509    254                  255
-1     511    255                  255
-4     40     2                    3
-4     41     3                    3
-4     56     4                    4
-===== ====== ==================== ====================
+===== ====== =====
+Shift Sum    Entry
+===== ====== =====
+0     5      5
+1     5      3
+1     7      4
+1     -1     0
+1     -3     0
+1     509    255
+1     511    255
+4     40     3
+4     41     3
+4     56     4
+===== ====== =====
 
 5.2 Fetch request
 -----------------
@@ -283,7 +285,6 @@ Staged register   ring     A load taken while a handshake is busy, with its
                            valid flag
 Hold register     ring     The configuration offered to the core, with
                            ``hold_valid``, data not reset
-Pending           ring     A hold value not yet offered
 Request           ring     Raised to offer the hold register
 Acknowledge       core     Raised when the core has copied
 Need              core     The inverse of ``config_valid``
@@ -295,15 +296,15 @@ acknowledge is low. The rules below hold at every ``ring_clk`` or ``core_clk``
 edge.
 
 1. The hold register changes only while the handshake is idle. A load while
-   idle writes it and sets ``hold_valid`` and pending. A load while busy writes
-   the staged register, and a later load while busy overwrites it.
+   idle writes it and sets ``hold_valid``. A load while busy writes the staged
+   register, and a later load while busy overwrites it.
 2. When the handshake is idle and the staged register is valid, it moves to
-   the hold register and sets pending. A load at the same edge takes priority,
-   and the staged value is dropped.
-3. The ring raises the request when the handshake is idle, ``hold_valid`` is
-   set, no write of the hold register happens at that edge, and pending or the
-   synchronized need is set. Raising the request clears pending. The ring
-   lowers the request after it sees the synchronized acknowledge high.
+   the hold register. A load at the same edge takes priority, and the staged
+   value is dropped.
+3. The ring raises the request at every edge at which it writes the hold
+   register, and at an edge at which the handshake is idle and both
+   ``hold_valid`` and the synchronized need are set. The ring lowers the
+   request after it sees the synchronized acknowledge high.
 4. The core copies the hold register at an edge at which its synchronized
    request is high and its acknowledge is low. It then sets ``config_valid``
    and the acknowledge. It lowers the acknowledge once its synchronized request
@@ -311,12 +312,19 @@ edge.
 
 The request, the acknowledge and need pass through two-flop synchronizers.
 After a core reset the ring therefore offers its hold register again, but
-only while ``hold_valid`` is set.
+only while ``hold_valid`` is set. The core then holds it at most 10
+``ring_clk`` cycles after its internal reset falls.
+
+``ring_clk`` may stop once the core holds a configuration and no load is under
+way. The core keeps working on its copy, and after a core reset
+``stream_ready`` stays low until ``ring_clk`` runs again and the copy is made.
 
 The commit latency, from the ``ring_clk`` edge that samples ``ring_in_load``
 at an instance's port to that instance's core copy, is at most 10 ``ring_clk``
-cycles in ``func`` mode while the core is out of reset. The derivation is
-given in the TORNE-SAS specification, section 6.1.
+cycles in ``func`` mode while the core is out of reset. A load line held high
+for k cycles is k loads, and each of them is copied, or overtaken by a later
+load that is copied, within that latency. The derivation is given in the
+TORNE-SAS specification, section 6.1.
 
 The configuration in force for KV head g is the core copy as it stands in the
 cycle in which the first beat of frame g is taken. A copy made at that same
@@ -380,6 +388,9 @@ crossing                       already under way, which can only take the hold
 Core reset after a ring reset  The ring does not answer the core's need, so
                                ``stream_ready`` stays low until a new load
                                has been copied
-Both resets together           Both domains return to their reset state, and
-                               ``stream_ready`` stays low until a load
+Both resets together           Both domains return to their reset state. A
+                               copy already under way can complete with the
+                               hold value loaded before the resets. Otherwise
+                               ``stream_ready`` stays low until a new load has
+                               been copied
 ============================== =================================================

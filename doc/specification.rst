@@ -71,13 +71,8 @@ The dot product of a 16-dimension subspace is exact in 20 bits signed. With the
 21 bits signed before the arithmetic shift and the saturation to 0 to 255. A
 score is at most 8 x 255 = 2,040, so 11 bits hold it without saturation.
 
-Releases 1.2 and 1.3 round a table entry half to even, and releases 1.0 and
-1.1 round it half up. The constant makes the shift round a tie up. From
-release 1.2 on, a nonzero shift that leaves the low shift bits of the sum zero marks a tie, and
-bit 0 of an entry inside 0 to 255 is then cleared. A tie rounded up is odd
-exactly when the integer below it is even, and the clear gives that integer.
-Saturation reads the shifted value before the clear, so the clear never moves
-an entry across 0 or 255.
+The constant makes the shift round a value halfway between two integers up,
+and a shift of 0 adds no constant.
 
 3 Units and pipeline
 ====================
@@ -313,8 +308,8 @@ Clock        Port         Period, func   Period, shift   Uncertainty, hold/setup
 ============ ============ ============== =============== ========================
 
 Only the configuration crosses between the domains. The ring domain holds the
-ring chain, a staged register, the hold register with its ``hold_valid`` flag,
-a pending flag and the request. The core domain holds the acknowledge, the
+ring chain, a staged register, the hold register with its ``hold_valid`` flag
+and the request. The core domain holds the acknowledge, the
 ``need`` flag and the core copy with ``config_valid``. The request, the
 acknowledge and ``need`` each pass through a two-flop ``synchronizer``. The
 hold register is a qualified crossing, because the core copies it only while
@@ -357,14 +352,23 @@ Ring edge   Event
 4           The request falls
 5 to 7      The core lowers the acknowledge, which passes the two stages, one
             edge late at worst, and the handshake is idle
-8           The staged register moves to the hold register, pending is set
-9           The request rises
-9 + 3.6 ns  The core copies the new configuration
+8           The staged register moves to the hold register, and the request
+            rises at the same edge
+8 + 3.6 ns  The core copies the new configuration
 =========== ===================================================================
 
-The copy therefore lands before edge 10. A load that finds the handshake idle
-writes the hold register at edge 1 and raises the request at edge 2, so it is
-copied before edge 3. A load travels to the next instance of the ring through
+The copy therefore lands before edge 9, within the bound of 10. A load that
+finds the handshake idle writes the hold register and raises the request at
+edge 1, so it is copied before edge 2. The request never waits for an edge
+without a load, so a run of loads on following edges cannot hold it off. In a
+run, each load while busy overwrites the staged register, and the handshake
+that follows the busy one copies the newest of them, or a load taken at that
+edge, which overtakes it. Each load of the run is therefore copied, or
+overtaken by a later load that is copied, before 9 edges have passed since it
+was sampled. The hold register and the request are written at the same edge,
+and the core copies at least two ``core_clk`` edges after it first samples
+the request, so the hold register has settled for more than one period, the
+bound on that path. A load travels to the next instance of the ring through
 two flops, so instance i of a ring sees it 2i cycles after the first instance.
 
 7 Resets
@@ -401,7 +405,7 @@ ignored.
 --------------------
 
 A ring reset clears the ring chain, the ring's port flops, the staged and hold
-valid flags, the pending flag and the request. It does not clear the data of
+valid flags and the request. It does not clear the data of
 the hold register, which needs no reset because only ``hold_valid`` qualifies
 it. A ring reset never appears to the core as a commit. The core keeps the
 configuration it holds, and a copy that was already under way can only take
@@ -435,7 +439,7 @@ synchronous reset.
 Nothing in one domain needs the other clock to clear it, for the reasons
 below.
 
-* The request, ``pending``, ``hold_valid`` and the staged flag are ring flops,
+* The request, ``hold_valid`` and the staged flag are ring flops,
   and the acknowledge, ``need`` and ``config_valid`` are core flops. Each is
   cleared by its own reset.
 * The synchronizers have no reset. Each follows its source within two edges of
