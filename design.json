@@ -69,7 +69,7 @@
       "+test=resets +seed=2",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=second_review"
+      "+test=second_review,rounding_half_up,query_half_rate,load_run"
     ]
   },
   "spec": "doc/specification.rst",

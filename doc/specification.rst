@@ -784,8 +784,19 @@ Run                        Content
                            first cycle after, and at minimum length from random states
 ``test=stalls,seed=1``     Random gaps, withheld credits, mixed contexts and credit
                            saturation
-``test=second_review``     The five cases of the second review
+``test=second_review,...`` The five cases of the second review, then three cases run
+                           one after another in the same run: ``rounding_half_up``
+                           (entries of 5 and 6 at shift 1 tie at 3, and the lower
+                           block wins), ``query_half_rate`` (query valid at every
+                           second and every fourth edge, only two edges after ready,
+                           and a fourth beat held back) and ``load_run`` (runs of 9
+                           and 40 loads with the next frame 10 ring cycles after the
+                           first, one with another L)
 ========================== ============================================================
+
+Every run also holds ``query_ready`` high from a query's first beat taken to its
+fourth, and low after the fourth. The sign-off command takes at most 12 runs,
+so the last run names several tests, separated by commas.
 
 The block is signed off by the installed command with
 ``signoff run signoff/torne_sas.toml``, which checks the testbench on RTL and

@@ -118,7 +118,7 @@ reason = "four-phase configuration handshake between ring_clk and core_clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_config.hold_data"]
-reason = "the core copies the hold register only while the synchronized request is high and its acknowledge low, and the hold register does not change during a handshake"
+reason = "the core copies the hold register only while the synchronized request is high and its acknowledge low, at least two core_clk edges after it first samples the request; the hold register is written only at the edge that raises the request and not again until the handshake is idle"
 
 # ------------------------------------------------------------------------------
 # Power

@@ -19,6 +19,7 @@ module torne_sas_tb;
     localparam int MODE_LANE        = 5;
     localparam int MODE_LANE_FALLING = 6;
     localparam int MODE_LANE_MIXED  = 7;
+    localparam int MODE_ROUNDING    = 8;
 
     // =========================================================================
     // Ports and design
@@ -163,17 +164,20 @@ module torne_sas_tb;
         return core_may_have_config && $realtime >= settle_time;
     endfunction
 
-    // A load that finds the crossing idle is copied before the third ring edge
-    function automatic void load_taken(configuration_t value, bit idle);
+    // A load that finds the crossing idle is copied before the third ring edge. A load that
+    // repeats the configuration just loaded keeps the settle time of the first, because that
+    // one is copied or overtaken within the commit latency, and every later copy is alike.
+    function automatic void load_taken(configuration_t value, bit idle, bit again);
+        hold_valid_model = 1'b1;
+        core_may_have_config = 1'b1;
+        loads_taken++;
+        if (again && value === cfg_latest) return;
         cfg_before_load = ($realtime >= latest_settle) ? cfg_latest : cfg_before_load;
         cfg_latest = value;
         load_sample_time = $realtime - RING_PERIOD;
         latest_settle = load_sample_time + (idle ? IDLE_LATENCY : RING_LATENCY);
         if (settle_time < latest_settle) settle_time = latest_settle;
         if (ring_rst_n) cfg_ambiguous = 1'b0;
-        hold_valid_model = 1'b1;
-        core_may_have_config = 1'b1;
-        loads_taken++;
     endfunction
 
     // A ring reset inside a transfer leaves either configuration in the core
@@ -192,6 +196,7 @@ module torne_sas_tb;
         logic       valid;
         logic       load;
         logic       idle;
+        logic       again;
         logic [7:0] data;
     } ring_op_t;
 
@@ -203,6 +208,8 @@ module torne_sas_tb;
     logic           model_in_load = 1'b0;
     logic           model_in_idle = 1'b0;
     logic           ring_in_idle = 1'b0;
+    logic           model_in_again = 1'b0;
+    logic           ring_in_again = 1'b0;
     logic [7:0]     model_in_data = '0;
     logic           model_out_valid = 1'b0;
     logic           model_out_load = 1'b0;
@@ -215,6 +222,7 @@ module torne_sas_tb;
             model_in_valid = 1'b0;
             model_in_load = 1'b0;
             model_in_idle = 1'b0;
+            model_in_again = 1'b0;
             model_in_data = '0;
             model_out_valid = 1'b0;
             model_out_load = 1'b0;
@@ -227,10 +235,11 @@ module torne_sas_tb;
                 model_out_data = model_chain[175:168];
                 model_chain = {model_chain[167:0], model_in_data};
             end
-            if (model_in_load) load_taken(model_chain, model_in_idle);
+            if (model_in_load) load_taken(model_chain, model_in_idle, model_in_again);
             model_in_valid = ring_in_valid;
             model_in_load = ring_in_load;
             model_in_idle = ring_in_idle;
+            model_in_again = ring_in_again;
             model_in_data = ring_in_data;
         end
         ring_sync_second = ring_sync_first;
@@ -256,15 +265,17 @@ module torne_sas_tb;
             ring_in_valid = operation.valid;
             ring_in_load = operation.load;
             ring_in_idle = operation.idle;
+            ring_in_again = operation.again;
             ring_in_data = operation.valid ? operation.data : 8'($urandom);
             latency = operation.idle ? IDLE_LATENCY : RING_LATENCY;
-            if (operation.load && settle_time < $realtime + RING_PERIOD / 2.0 + latency) begin
+            if (operation.load && !operation.again && settle_time < $realtime + RING_PERIOD / 2.0 + latency) begin
                 settle_time = $realtime + RING_PERIOD / 2.0 + latency;
             end
         end else begin
             ring_in_valid = 1'b0;
             ring_in_load = 1'b0;
             ring_in_idle = 1'b0;
+            ring_in_again = 1'b0;
             ring_in_data = 8'($urandom);
         end
     end
@@ -305,6 +316,10 @@ module torne_sas_tb;
         end
         if (mode == MODE_LANE || mode == MODE_LANE_FALLING || mode == MODE_LANE_MIXED) begin
             fill_lane_group(grp, (g + lane_rotation) % 4, mode != MODE_LANE, mode == MODE_LANE_MIXED);
+            return;
+        end
+        if (mode == MODE_ROUNDING) begin
+            fill_rounding_group(grp);
             return;
         end
         for (int c = 0; c < CENTROIDS; c++) begin
@@ -352,6 +367,23 @@ module torne_sas_tb;
         end
     endfunction
 
+    // Centroid k holds 1 in dimension k mod 16, so its dot product is one dimension of the query.
+    // Dimensions 0 and 1 of every query are 5 and 6, and block 1 differs from block 0 only in
+    // subspace 0, where it takes centroid 1.
+    function automatic void fill_rounding_group(kv_group grp);
+        for (int c = 0; c < CENTROIDS; c++) begin
+            grp.codebook[c] = '0;
+            grp.codebook[c][8 * (c % 16) +: 8] = 8'd1;
+        end
+        for (int block = 0; block < BLOCKS_MAX; block++) grp.codes[block] = '0;
+        grp.codes[1] = 32'h0000_0001;
+        for (int h = 0; h < HEADS; h++) begin
+            grp.query[h] = '0;
+            grp.query[h][7:0] = 8'd5;
+            grp.query[h][15:8] = 8'd6;
+        end
+    endfunction
+
     function automatic kv_group ensure_group(int g);
         if (g >= MAX_GROUPS) begin
             fail($sformatf("bench: KV group %0d beyond the bench's table", g));
@@ -382,6 +414,12 @@ module torne_sas_tb;
     longint query_wait_until = 0;
     bit     query_hold_in_reset = 1'b0;
     int     query_first_cycle_checks = 0;
+    int     query_period = 1;
+    int     query_ready_lag = 0;
+    int     query_hold_fourth = 0;
+    bit     query_taken_last = 1'b0;
+    longint query_taken_cycle = 0;
+    logic [3:0] query_ready_seen = '0;
 
     // Stream feeder
     int     frames_allowed = 0;
@@ -408,6 +446,8 @@ module torne_sas_tb;
     int     requests_checked = 0;
     int     lists_checked = 0;
     int     core_resets_seen = 0;
+    bit     fetch_logging = 1'b0;
+    logic [31:0] fetch_seen [$];
 
     function automatic void clear_core_state();
         for (int g = 0; g < MAX_GROUPS; g++) groups[g] = null;
@@ -620,6 +660,7 @@ module torne_sas_tb;
                 if (fetch_valid) fail($sformatf("fetch_valid high while the core is in reset (data %h)", fetch_data));
                 for (int b = 0; b < BANKS; b++) count[b] = BANK_CREDITS;
             end else begin
+                if (fetch_logging && fetch_valid) fetch_seen.push_back(fetch_data);
                 check_fetch();
                 for (int b = 0; b < BANKS; b++) begin
                     count[b] = count[b] - int'(fetch_valid && fetch_data[2:0] == 3'(b)) + int'(credit_previous[b]);
@@ -637,21 +678,40 @@ module torne_sas_tb;
                     if (!query_ready) fail("query_ready low in the first cycle after the core reset");
                     if (query_hold_in_reset && queries_allowed > 0) query_first_cycle_checks++;
                 end
+
+                // Once a query's first beat is in, the buffer and its input flop hold that query
+                // alone, so ready is high up to its third beat and low after its fourth
+                if (!core_reset_previous && query_beat > 0 && !query_ready) begin
+                    fail($sformatf("query_ready low %0d cycles after beat %0d of query %0d was taken",
+                                   core_cycle - query_taken_cycle, query_beat - 1, query_next));
+                end
+                if (!core_reset_previous && query_beat == 0 && query_taken_last && query_ready) begin
+                    fail($sformatf("query_ready high after the fourth beat of query %0d", query_next - 1));
+                end
+
                 if (!query_presenting && query_next < queries_allowed && core_cycle >= query_wait_until
                     && int'($urandom_range(99)) >= query_gap_percent) begin
                     query_presenting = 1'b1;
                 end
             end
-            query_valid = query_presenting;
-            if (query_presenting && !in_reset) begin
+
+            // Paced sources offer a held beat only on every query_period-th edge, or only where
+            // ready was high query_ready_lag edges before
+            query_valid = query_presenting && core_cycle % query_period == 0
+                          && (query_ready_lag == 0 || query_ready_seen[query_ready_lag - 1]);
+            query_ready_seen = {query_ready_seen[2:0], query_ready};
+            if (query_valid && !in_reset) begin
                 grp = ensure_group(query_next / HEADS);
                 query_data = grp.query[query_next % HEADS][256 * query_beat +: 256];
             end else begin
                 query_data = random_wide();
             end
-            if (!in_reset && query_presenting && query_ready) begin
+            query_taken_last = !in_reset && query_valid && query_ready;
+            if (query_taken_last) begin
                 query_presenting = 1'b0;
+                query_taken_cycle = core_cycle;
                 query_beat++;
+                if (query_beat == 3) query_wait_until = core_cycle + 1 + query_hold_fourth;
                 if (query_beat == 4) begin
                     grp = ensure_group(query_next / HEADS);
                     grp.queries++;
@@ -780,6 +840,7 @@ module torne_sas_tb;
             operation.valid = 1'b1;
             operation.load = load_with_last && i == 21;
             operation.idle = 1'b0;
+            operation.again = 1'b0;
             operation.data = value[175 - 8 * i -: 8];
             ring_ops.push_back(operation);
         end
@@ -790,6 +851,7 @@ module torne_sas_tb;
         operation.valid = 1'b0;
         operation.load = 1'b1;
         operation.idle = 1'b0;
+        operation.again = 1'b0;
         operation.data = '0;
         ring_ops.push_back(operation);
     endtask
@@ -839,6 +901,14 @@ module torne_sas_tb;
             @(negedge core_clk);
         end
         fail($sformatf("stream frame %0d did not reach beat %0d within %0d cycles", g, beat, timeout));
+    endtask
+
+    task automatic wait_frame_done(int g, int timeout);
+        for (int i = 0; i < timeout; i++) begin
+            if (groups[g] != null && groups[g].frame_done) return;
+            @(negedge core_clk);
+        end
+        fail($sformatf("stream frame %0d was not complete within %0d cycles", g, timeout));
     endtask
 
     task automatic wait_queries(int accepted, int timeout);
@@ -910,6 +980,14 @@ module torne_sas_tb;
         configuration_t value;
         value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         for (int h = 0; h < HEADS; h++) value = with_head(value, h, bias, shift);
+        return with_length(value, length);
+    endfunction
+
+    // Shift 0 keeps the rounding rule out of a case that tests something else
+    function automatic configuration_t exact_config(int length);
+        configuration_t value;
+        value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        for (int h = 0; h < HEADS; h++) value = with_head(value, h, int'($urandom_range(300)) - 100, 0);
         return with_length(value, length);
     endfunction
 
@@ -988,6 +1066,18 @@ module torne_sas_tb;
         frames_allowed = frames;
         queries_allowed = HEADS * frames;
         wait_drained(timeout);
+    endtask
+
+    // Full-rate sources, open banks and no KV group left part-sent
+    task automatic quiet_ports();
+        query_gap_percent = 0;
+        stream_gap_percent = 0;
+        ring_gap_percent = 0;
+        query_delay = 0;
+        stream_pause_beat = -1;
+        bank_withhold = '0;
+        bank_spurious = '0;
+        close_traffic(30000);
     endtask
 
     task automatic hold_stream_between_frames();
@@ -1167,6 +1257,7 @@ module torne_sas_tb;
             operation.valid = 1'b1;
             operation.load = i == 0;
             operation.idle = i == 0;
+            operation.again = 1'b0;
             operation.data = expected[8 * i +: 8];
             ring_ops.push_back(operation);
         end
@@ -1460,6 +1551,7 @@ module torne_sas_tb;
                 operation.valid = 1'b1;
                 operation.load = (v == 1 && j == 1) || (v == 2 && j == 0);
                 operation.idle = 1'b0;
+                operation.again = 1'b0;
                 operation.data = 8'($urandom);
                 ring_ops.push_back(operation);
             end
@@ -1702,33 +1794,183 @@ module torne_sas_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Table entries round half up
+    // -------------------------------------------------------------------------
+
+    // With shift 1 and bias 0, entry 0 is (5 + 1) >>> 1 = 3 and entry 1 is (6 + 1) >>> 1 = 3, and
+    // every other entry that a block reads is 0. Blocks 0 and 1 then tie at 3, so every list is
+    // block 0 at rank 0 and block 1 at rank 1. Rounding half to even would rank block 1 first.
+    task automatic test_rounding_half_up();
+        logic [31:0] expected [$];
+        int          g;
+        quiet_ports();
+        bank_delay_minimum = 0;
+        bank_delay_maximum = 0;
+        fetch_seen.delete();
+        fetch_logging = 1'b1;
+        g = frames_allowed;
+        run_group(fixed_config(2, 0, 1), MODE_ROUNDING, 20000);
+        wait_drained(20000);
+        fetch_logging = 1'b0;
+
+        for (int h = 0; h < HEADS; h++) begin
+            expected.push_back(request_word(0, h, 0, g, 1'b0));
+            expected.push_back(request_word(1, h, 1, g, 1'b1));
+        end
+        if (fetch_seen.size() != expected.size()) begin
+            fail($sformatf("%0d requests seen for the rounding case, expected %0d", fetch_seen.size(), expected.size()));
+        end
+        foreach (expected[i]) begin
+            if (i < fetch_seen.size() && fetch_seen[i] !== expected[i]) begin
+                fail($sformatf("rounding case: request %0d is %h (rank %0d block %0d), expected %h (rank %0d block %0d)",
+                               i, fetch_seen[i], fetch_seen[i][19:14], fetch_seen[i][10:0],
+                               expected[i], expected[i][19:14], expected[i][10:0]));
+                break;
+            end
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Query sources that pace their valid
+    // -------------------------------------------------------------------------
+
+    // The frame is in before the first query, so a build can start as soon as its query is held
+    task automatic paced_group(int period, int lag, int hold);
+        int g;
+        wait_drained(20000);
+        g = frames_allowed;
+        send_config(centred_config(16));
+        frames_allowed = g + 1;
+        wait_frame_done(g, 5000);
+        query_period = period;
+        query_ready_lag = lag;
+        query_hold_fourth = hold;
+        queries_allowed = HEADS * (g + 1);
+        wait_drained(20000);
+        query_period = 1;
+        query_ready_lag = 0;
+        query_hold_fourth = 0;
+    endtask
+
+    task automatic test_query_half_rate();
+        quiet_ports();
+        bank_delay_minimum = 0;
+        bank_delay_maximum = 3;
+
+        // Valid at every second edge and at every fourth
+        paced_group(2, 0, 0);
+        paced_group(4, 0, 0);
+
+        // Valid only where ready was high two edges before
+        paced_group(1, 2, 0);
+
+        // Fourth beat held back with three beats in the buffer
+        paced_group(1, 0, 20);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // A run of loads on the ring
+    // -------------------------------------------------------------------------
+
+    // The bytes go out with a load on the last one, and the load line stays high for the rest of
+    // the run with no bytes. The first beat of the next frame is offered ten ring cycles after the
+    // first load was sampled, so that frame must take the new configuration.
+    task automatic load_run(configuration_t value, int mode, int loads);
+        configuration_t previous;
+        ring_op_t       operation;
+        kv_group        grp;
+        bit             differ;
+        int             g;
+        wait_drained(20000);
+        g = frames_allowed;
+        group_mode[g] = mode;
+        previous = cfg_latest;
+        push_config_bytes(value, 1'b1);
+        for (int i = 1; i < loads; i++) begin
+            operation.valid = 1'b0;
+            operation.load = 1'b1;
+            operation.idle = 1'b0;
+            operation.again = 1'b1;
+            operation.data = '0;
+            ring_ops.push_back(operation);
+        end
+        while (ring_ops.size() >= loads) @(negedge ring_clk);
+        frames_allowed = g + 1;
+        queries_allowed = HEADS * (g + 1);
+        wait_frame_started(g, 5000);
+        if (cfg_latest !== value) fail("bench: the configuration loaded differs from the one sent");
+        grp = groups[g];
+        if (verbose) $display("%0.1f ns: first beat of frame %0d, %0.1f ns after the first of %0d loads was sampled",
+                              $realtime, g, grp.first_beat_time - load_sample_time, loads);
+        if (grp.first_beat_time > load_sample_time + RING_LATENCY + 2.0 * core_period) begin
+            fail($sformatf("frame %0d was taken late, so the run of %0d loads was not tested", g, loads));
+        end
+
+        // The scoreboard follows the earlier configuration too where the length allows, so that
+        // a frame that took it is named as such
+        grp.configuration[1] = previous;
+        if (config_length(previous) == config_length(value)) begin
+            grp.candidates = 2;
+            grp.alive[1] = 1'b1;
+        end
+        differ = 1'b0;
+        for (int h = 0; h < HEADS; h++) begin
+            grp.compute(1, h);
+            for (int r = 0; r < grp.head_length(); r++) begin
+                if (grp.list[1][h][r] != grp.block_at(0, h, r)) differ = 1'b1;
+            end
+        end
+        if (!differ) fail($sformatf("frame %0d gives the same lists under both configurations", g));
+        wait_drained(20000);
+        if (!grp.alive[0]) fail($sformatf("KV head %0d took the configuration in force before the run of %0d loads", g, loads));
+    endtask
+
+    task automatic test_load_run();
+        quiet_ports();
+        bank_delay_minimum = 0;
+        bank_delay_maximum = 3;
+        run_group(exact_config(82), MODE_SMALL_QUERY, 20000);
+
+        // Nine loads, then nine with another length, then forty
+        load_run(exact_config(82), MODE_SMALL_QUERY, 9);
+        load_run(exact_config(97), MODE_SMALL_QUERY, 9);
+        load_run(exact_config(97), MODE_SMALL_QUERY, 40);
+    endtask
+
+    // -------------------------------------------------------------------------
     // Test selection
     // -------------------------------------------------------------------------
 
     function automatic int test_watchdog_us(string name);
         case (name)
-            "workload":      return 40;
-            "review_r4":     return 150;
-            "review_r5":     return 150;
-            "resets":        return 150;
-            "stalls":        return 150;
-            default:         return 80;
+            "workload":         return 40;
+            "review_r4":        return 150;
+            "review_r5":        return 150;
+            "resets":           return 150;
+            "stalls":           return 150;
+            "rounding_half_up": return 20;
+            "query_half_rate":  return 40;
+            "load_run":         return 40;
+            default:            return 80;
         endcase
     endfunction
 
     task automatic run_test(string name);
         case (name)
-            "workload":      test_workload();
-            "cases":         test_cases();
-            "review_r1":     test_review_r1();
-            "review_r2":     test_review_r2();
-            "review_r3":     test_review_r3();
-            "review_r4":     test_review_r4();
-            "review_r5":     test_review_r5();
-            "resets":        test_resets();
-            "stalls":        test_stalls();
-            "second_review": test_second_review();
-            default:         fail($sformatf("unknown test %s", name));
+            "workload":         test_workload();
+            "cases":            test_cases();
+            "review_r1":        test_review_r1();
+            "review_r2":        test_review_r2();
+            "review_r3":        test_review_r3();
+            "review_r4":        test_review_r4();
+            "review_r5":        test_review_r5();
+            "resets":           test_resets();
+            "stalls":           test_stalls();
+            "second_review":    test_second_review();
+            "rounding_half_up": test_rounding_half_up();
+            "query_half_rate":  test_query_half_rate();
+            "load_run":         test_load_run();
+            default:            fail($sformatf("unknown test %s", name));
         endcase
     endtask
 
@@ -1736,9 +1978,26 @@ module torne_sas_tb;
     // Run
     // =========================================================================
 
-    string test_name = "workload";
-    int    seed = 1;
-    int    watchdog_us = 60;
+    typedef string name_list_t [$];
+
+    string      test_name = "workload";
+    name_list_t test_list;
+    int         seed = 1;
+    int         watchdog_us = 60;
+
+    // Tests that share a run are named in turn, separated by commas
+    function automatic name_list_t split_names(string names);
+        name_list_t list;
+        int         start;
+        start = 0;
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == ",") begin
+                list.push_back(names.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
+        return list;
+    endfunction
 
     task automatic finish_bench();
         $display("checked %0d requests in %0d lists, %0d core resets, %0d loads, %0d ring cycles",
@@ -1759,7 +2018,9 @@ module torne_sas_tb;
         for (int b = 0; b < BANKS; b++) count[b] = BANK_CREDITS;
         $display("test %s, seed %0d, core_clk period %0.3f ns, table entries rounded %s",
                  test_name, seed, core_period, ROUNDING);
-        watchdog_us = test_watchdog_us(test_name);
+        test_list = split_names(test_name);
+        watchdog_us = 0;
+        foreach (test_list[i]) watchdog_us += test_watchdog_us(test_list[i]);
         start_clocks();
 
         // Power-up reset of both domains
@@ -1776,7 +2037,7 @@ module torne_sas_tb;
 
         fork
             begin
-                run_test(test_name);
+                foreach (test_list[i]) run_test(test_list[i]);
                 finish_bench();
             end
             begin
