@@ -337,9 +337,21 @@ check-floorplan-fails: $(BUILD)/8_legal.odb $(BUILD)/5_pdn.odb
 early: $(BUILD)/8_legal.odb
 	signoff run signoff/torne_sas.toml --early $(BUILD)/8_legal.odb --out build/signoff/early
 
+# A failed floorplan item passes CI only as a listed miss: a row
+# floorplan_ITEM in signoff/pending. make signoff keeps the check as it is.
 ci-flow: $(REPORTS)/ci_checks.log
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan || scripts/listed_misses.sh $(LOGS)/check_floorplan.log floorplan
+
+# The listed-miss filter must fail on an item that the list does not name and
+# on a log without a verdict
+.PHONY: listed-misses-fails
+listed-misses-fails:
+	if scripts/listed_misses.sh tests/cases/listed_misses/unlisted.log floorplan tests/cases/listed_misses/pending; \
+	then echo "listed_misses passed an unlisted item"; exit 1; fi
+	if scripts/listed_misses.sh tests/cases/listed_misses/no_verdict.log floorplan tests/cases/listed_misses/pending; \
+	then echo "listed_misses passed a log without a verdict"; exit 1; fi
+	scripts/listed_misses.sh tests/cases/listed_misses/listed.log floorplan tests/cases/listed_misses/pending
 
 # =============================================================================
 # Sign-off from a clean checkout
@@ -407,6 +419,7 @@ views-unit:
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory views-unit && \
+	$(MAKE) --no-print-directory listed-misses-fails && \
 	$(MAKE) --no-print-directory ci-signoff && \
 	$(MAKE) --no-print-directory ci-flow && \
 	scripts/four_state/run.sh && \
