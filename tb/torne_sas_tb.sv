@@ -1872,6 +1872,25 @@ module torne_sas_tb;
     // A run of loads on the ring
     // -------------------------------------------------------------------------
 
+    // The scoreboard follows the earlier configuration too where the length allows, so that
+    // a frame that took it is named as such
+    function automatic void follow_previous(kv_group grp, int g, configuration_t previous);
+        bit differ;
+        grp.configuration[1] = previous;
+        if (config_length(previous) == config_length(grp.configuration[0])) begin
+            grp.candidates = 2;
+            grp.alive[1] = 1'b1;
+        end
+        differ = 1'b0;
+        for (int h = 0; h < HEADS; h++) begin
+            grp.compute(1, h);
+            for (int r = 0; r < grp.head_length(); r++) begin
+                if (grp.list[1][h][r] != grp.block_at(0, h, r)) differ = 1'b1;
+            end
+        end
+        if (!differ) fail($sformatf("frame %0d gives the same lists under both configurations", g));
+    endfunction
+
     // The bytes go out with a load on the last one, and the load line stays high for the rest of
     // the run with no bytes. The first beat of the next frame is offered ten ring cycles after the
     // first load was sampled, so that frame must take the new configuration.
@@ -1879,7 +1898,6 @@ module torne_sas_tb;
         configuration_t previous;
         ring_op_t       operation;
         kv_group        grp;
-        bit             differ;
         int             g;
         wait_drained(20000);
         g = frames_allowed;
@@ -1905,24 +1923,56 @@ module torne_sas_tb;
         if (grp.first_beat_time > load_sample_time + RING_LATENCY + 2.0 * core_period) begin
             fail($sformatf("frame %0d was taken late, so the run of %0d loads was not tested", g, loads));
         end
-
-        // The scoreboard follows the earlier configuration too where the length allows, so that
-        // a frame that took it is named as such
-        grp.configuration[1] = previous;
-        if (config_length(previous) == config_length(value)) begin
-            grp.candidates = 2;
-            grp.alive[1] = 1'b1;
-        end
-        differ = 1'b0;
-        for (int h = 0; h < HEADS; h++) begin
-            grp.compute(1, h);
-            for (int r = 0; r < grp.head_length(); r++) begin
-                if (grp.list[1][h][r] != grp.block_at(0, h, r)) differ = 1'b1;
-            end
-        end
-        if (!differ) fail($sformatf("frame %0d gives the same lists under both configurations", g));
+        follow_previous(grp, g, previous);
         wait_drained(20000);
         if (!grp.alive[0]) fail($sformatf("KV head %0d took the configuration in force before the run of %0d loads", g, loads));
+    endtask
+
+    // Two loads that each find the crossing idle, the second one offset ring cycles after the
+    // first. The first load's low bytes are the second's high bytes, so the bytes sent between
+    // the loads complete the second configuration. The next frame is offered at the idle
+    // latency after the second load and must take it.
+    task automatic idle_load_pair(int offset);
+        configuration_t first;
+        configuration_t second;
+        ring_op_t       operation;
+        kv_group        grp;
+        int             g;
+        wait_drained(20000);
+        g = frames_allowed;
+        group_mode[g] = MODE_SMALL_QUERY;
+        second = exact_config(82);
+        first = (second >> (8 * offset)) | (exact_config(82) << (176 - 8 * offset));
+        first[159:128] = '0;
+        first = with_length(first, 82);
+
+        push_config_bytes(first, 1'b1);
+        ring_ops[ring_ops.size() - 1].idle = 1'b1;
+        for (int i = offset - 1; i >= 0; i--) begin
+            operation.valid = 1'b1;
+            operation.load = i == 0;
+            operation.idle = i == 0;
+            operation.again = 1'b0;
+            operation.data = second[8 * i +: 8];
+            ring_ops.push_back(operation);
+        end
+        while (ring_ops.size() > 0) @(negedge ring_clk);
+
+        frames_allowed = g + 1;
+        queries_allowed = HEADS * (g + 1);
+        wait_frame_started(g, 5000);
+        if (cfg_latest !== second) fail("bench: the second idle load differs from the configuration expected");
+        grp = groups[g];
+        if (verbose) $display("%0.1f ns: first beat of frame %0d, %0.1f ns after the second idle load was sampled",
+                              $realtime, g, grp.first_beat_time - load_sample_time);
+        if (grp.first_beat_time > load_sample_time + IDLE_LATENCY + RING_PERIOD) begin
+            fail($sformatf("frame %0d was taken late, so the second idle load was not tested", g));
+        end
+        follow_previous(grp, g, first);
+        wait_drained(20000);
+        if (!grp.alive[0]) begin
+            fail($sformatf("KV head %0d took the load before the idle one sent %0d ring cycles later", g, offset));
+        end
     endtask
 
     task automatic test_load_run();
@@ -1935,6 +1985,9 @@ module torne_sas_tb;
         load_run(exact_config(82), MODE_SMALL_QUERY, 9);
         load_run(exact_config(97), MODE_SMALL_QUERY, 9);
         load_run(exact_config(97), MODE_SMALL_QUERY, 40);
+
+        // Idle loads 8 to 10 ring cycles after an idle load, once its handshake is over
+        for (int offset = 8; offset <= 10; offset++) idle_load_pair(offset);
     endtask
 
     // -------------------------------------------------------------------------
