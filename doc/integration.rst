@@ -505,10 +505,20 @@ with release 1.3's layout.
 
 The items below stand open for integration.
 
-* Release 1.3 is not signed off. A development build of its RTL closed in
-  the new ECO rounds at +1.96 ps of setup at SS and +2.54 ps of hold at FF
-  (run dev13_1); its release run, with the comparison of its LEF and SDCs
-  with release 1.2's and the read-back of its views, is still to come.
+* Release 1.3 is not signed off. Its layout (run signoff_10) passes the
+  sign-off command (SIGNOFF PASS, setup +2.06 ps at SS, hold +2.53 ps at
+  FF, port registers within 20.7 ps of the mean) and every own check but
+  one: it starts at 56.175% utilization in the frozen outline, over the
+  56.00% that the requirements set. Its LEF and hand-off SDCs were not
+  compared with release 1.2's. Its Liberty views read the setup of the
+  ``query_in`` group back 0.27 ps (SS) and 0.58 ps (TT) better than flat
+  timing, so a top that times release 1.3 from its views must leave
+  0.6 ps on ``query_valid`` or take the flat timing.
+* Releases 1.0 to 1.2 keep the two port defects that release 1.3
+  repairs. A query source that raises valid at every second edge can
+  hang them, and a load line held high for several ring cycles delays
+  the core copy past 10 ``ring_clk`` cycles. A top that uses them keeps
+  ``query_valid`` high until a beat is taken and loads on one beat only.
 * Releases 1.0 and 1.1 are signed off by runs signoff_7 and signoff_9 on
   one layout, and release 1.2 by run patch_4 on its patch of that layout
   (SIGNOFF PASS each), all with no margin left on setup at SS (+0.24 ps)

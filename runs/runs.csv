@@ -73,3 +73,6 @@ ci_23,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clea
 dev13_1,sign-off checks (development build of release 1.3),8,102577,18507,,15748,225.56 x 161.46,63.05,2.3,0.0,2.6,0,0,copy of the working tree outside the checkout made in pieces (RTL 0a9e21f; stages to detailed route as cff2a6f; ECO scripts as cff2a6f after four stopped starts): detailed route 4425 s 35.9 GB (setup -20.09 hold -11.70 ps extracted); ECO three rounds 1165 s (31 added 9 resized 1 moved 89 nets routed clean first attempt; no clock net; setup +1.96 hold +2.54 ps); Vt recovery SLVT 1.7% RVT 72.7% TT leakage 1307.97 to 1126.65 uW; SIGNOFF PASS 27 groups (lock N/A); own scripts PASS but clock_insertion FAIL (u_stream_loader/in_data[99] +32.2 ps SS; 32.6 ps already at the detailed route); handoff-check PASS (0.04 to 0.06 ps worse); LEF equal to release 1.2's
 dev13_1_repeat,final database (repeat of the ECO),8,102577,18507,,15748,225.56 x 161.46,63.05,2.3,0.0,2.6,0,0,make final THREADS=8 from a copy of dev13_1's detailed route and extraction in another copy of the tree: ECO 1273 s with the same round record; 12_eco.odb 13_vt.odb final.odb final.def and final.v equal to dev13_1's byte for byte
 ci_24,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clean clone with an empty HOME at d1a63c8 with THREADS=4 beside a clock-tree experiment's global and detailed route: .ci/run passed in 1374 s
+rtl_repairs_1,bench (three repair tests),8,,,,,,,,,,,,tests rounding_half_up query_half_rate load_run in the last bench run (sign-off takes at most 12 runs): each fails on the RTL before 9db604d and passes on the repaired RTL at 8 and 16 MAC lanes; whole bench 16 of 16 at 8 and 16 lanes on the repaired RTL and 0 of 12 runs on the old; rounding mutants 7 of 7 caught; idle-load pairs (faeb726) take the survivor staged_write = in_load
+signoff_10,layout (release 1.3 repaired RTL),8,103059,18506,,15736,225.56 x 161.46,63.02,2.1,0.0,2.5,0,0,clean clone with an empty HOME: make flow final and views at 9db604d 02:09 to 05:36 (12418 s; detailed route 6394 s 35.3 GB; ECO one round 792 s: 4 added 1 resized 1 moved 13 nets clean; Vt SLVT 1.7% RVT 66.5% TT leakage 1307.64 to 1133.17 uW); make signoff-checks at fa15431: SIGNOFF PASS 27 groups (lock N/A in the clone); own scripts PASS but floorplan FAIL on starting utilization 56.175% (over 56.00%); clock insertion 19.9 to 20.7 ps PASS
+ci_25,legal placement (make ci),8,,,,,225.56 x 161.46,56.18,,,,not run,not run,clean clone with an empty HOME at faeb726 with THREADS=4 beside run signoff_10's sign-off checks: .ci/run passed in 2530 s; bench 16 of 16; lines 663 of 663; branches 258 of 258; mutants 29 of 30 and 20 of 20; floorplan utilization 56.175% a listed miss

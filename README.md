@@ -7,31 +7,39 @@ from the query and the KV head's product-quantization codebook, scans up to
 credit-controlled fetch requests to eight KV staging banks. It is hardened flat
 as one ASAP7 macro, `torne_sas`, at 1.125 GHz with eight SRAM macros.
 
-![Routed layout, M2 to M7](runs/images/signoff_7_route.png)
+![Routed layout of release 1.3's repaired RTL, M2 to M7](runs/images/signoff_10_route.png)
 
-**Release 1.3** is in work and not signed off. It builds release 1.2's
-function, table entries rounded half to even (TORNE-SAS interface, section
-5.1), from `rtl/` again, with release 1.1's floorplan, pins, macros, power
-grid, clock tree, constraints and settings, and closes it by a timing ECO
-whose rounds route only the nets they changed (section Use). `main` holds
-one design: release 1.2's patch, start hashes, configuration and second
-function checks have left it, and releases 1.0 to 1.2 are built from their
-own commits (section Use, Older releases). The function checks of the new
-`rtl/` pass (section Status). Run dev13_1 built the new RTL outside the
-checkout and closed it with the new rounds: three rounds on the detailed
-route took setup at SS from -20.09 to +1.96 ps and hold at FF from -11.70
-to +2.54 ps in 19 minutes, each route clean in its first attempt and no
-clock wire changed (runs/dev13_1.rst). The release run of release 1.3 is
-still to be made.
+**Release 1.3** is in work and not signed off. It repairs three defects
+of the RTL that tests at the block's ports found in releases 1.0 to 1.2,
+and restores two checks. Table entries are rounded half up, as the
+requirements ask (TORNE-SAS interface, section 5.1), where release 1.2
+and release 1.3's development build (run dev13_1) rounded half to even,
+which does not meet the requirements. `query_ready` now counts the
+beat transferred at the present edge, so a query source of any rate gets
+its fourth beat in (interface, section 2.1), where a source raising valid
+at every second edge hung releases 1.0 to 1.2. The ring raises its request
+at the edge that writes the hold register, so a run of loads on following
+ring cycles no longer holds the core copy off past the commit latency
+(interface, section 7). The bench gained a test of each, which fails on
+the previous RTL and passes on the repaired one at 8 and 16 MAC lanes.
+The floorplan check now fails above 56.00% starting utilization, and the
+bench at 16 MAC lanes runs in `make signoff`. Run signoff_10 laid the
+repaired RTL out from one clean clone with the release flow: the sign-off
+command gave **SIGNOFF PASS** (27 groups), and every own script passed but
+the floorplan check, which fails on the starting utilization, 56.175%
+against 56.00% (a listed miss, section Status). Release 1.3 is therefore
+not signed off. The picture shows signoff_10's final layout, drawn from
+its GDS by `scripts/gds_image.py` with M2 to M7 in colour: the eight SRAM
+macros along the north edge (the four code macros tall, the four codebook
+macros in the north-west corner), the standard-cell area below and east of
+them. Earlier pictures are in `runs/images` under their runs' names.
+Release 1.3's figures in this README come from run signoff_10 (layout at
+commit 9db604d, checks at fa15431) and run ci_25 (commit faeb726).
 
 **Release 1.0** is commit d105ce5, built by the release run signoff_7 and
 signed off by it: **SIGNOFF PASS**, on the release bars too
-(runs/signoff_7.rst); release 1.1 replaces its Liberty views. The picture
-shows signoff_7's final layout, which is also signoff_9's, drawn from its GDS by `scripts/gds_image.py` with
-M2 to M7 in colour: the eight SRAM macros along the north edge (the four
-code macros tall, the four codebook macros in the north-west corner), the
-standard-cell area below and east of them. Earlier pictures are in
-`runs/images` under their runs' names.
+(runs/signoff_7.rst); release 1.1 replaces its Liberty views. Its layout,
+which is also signoff_9's, is pictured in runs/images/signoff_7_route.png.
 
 **Release 1.1** is commit 62a9391, built by the release run signoff_9 and
 signed off by it: **SIGNOFF PASS**, from a clean checkout in one
@@ -50,8 +58,8 @@ on release 1.0's build and not on release 1.1's.
 
 **Release 1.2** is commit e7cc24e, the latest signed-off release, on the
 release bars too. It
-rounds table entries half to even in place of half up (TORNE-SAS
-interface, section 5.1), by a functional ECO on release 1.1's routed
+rounds table entries half to even in place of half up, which does not meet
+the requirements (they ask for half up, as release 1.3 does again), by a functional ECO on release 1.1's routed
 database: `make eco-signoff` at its commit (section Use, Older releases). Outline, pins, clock tree,
 power grid and every start cell stay where they are. 142 cells were added,
 8 dead gates removed and 15 cells changed flavour, and only the nets whose
@@ -118,23 +126,73 @@ leakage 1,128.24 uW, setup at FF in func +183.9 ps, and synthesis of
 93,174 cells. Its bench, coverage and mutant figures are in
 runs/eco_function.rst.
 
+Release 1.3's layout (run signoff_10: flow and views from a clean clone
+of 9db604d, checks at fa15431) misses one target, the utilization at
+start: 56.175% at the taps against 56.00% (release 1.1's 55.83%), with
+63.02% final. Its other figures: setup +2.06 ps at SS, +186.7 ps at TT
+and +273.8 ps at FF in func, +712.3 ps at SS in shift; hold +2.53 ps at
+FF, +10.66 ps at TT, +17.61 ps at SS; port registers 19.9 to 20.7 ps from
+core_clk's mean at SS, TT and FF (sign-off and clock-insertion step);
+clock-pin slew 52.3 ps; static drop 1.63% on VDD and 1.70% on VSS; DRC,
+LVS, equivalence and gate simulation clean; 93,312 cells synthesized and
+103,059 placed; Vt mix 31.8% LVT, 1.7% SLVT, 66.5% RVT; TT leakage
+1,307.64 uW before and 1,133.17 uW after the Vt recovery; 81.9 mW on the
+workload; 739,761 um of wire (runs/signoff_10.rst). Its bench passes 16
+of 16 items at 512 cycles a head, with 100% of lines and branches and
+mutants 29 of 30 and 20 of 20 (run ci_25, commit faeb726).
+
 ## Status
 
 RTL was frozen at commit 3b04280: after it, an RTL change needs a reason
 from a report, a review or a failing test. The outline frozen with it is
-set by the floorplan script as it stands. Release 1.3's one change to
-`rtl/` is the rounding of a table entry in `lut_builder.sv`, for the
-TORNE-SAS interface, section 5.1, as release 1.2's patch made it. Ports,
-register map, pipeline, latency and throughput are release 1.2's. The
-bench, the reference model and the generated cases take half to even as
-their only rule, and the rounding ties run ahead of the directed cases.
-On this RTL, `signoff run --only lock,design,bench,coverage,mutants -j 4`
-passed every group: 16 of 16 bench items at 512 cycles a head, 100% of
-lines and branches, mutants 29 of 30 and 20 of 20 with the survivor of
-runs/mutants.rst set aside, and the seven rounding mutants of
-`scripts/rounding_mutants/run.sh` all caught (run rtl_function_1).
-Release 1.3's timing ECO was proved on a build of this RTL outside the
-checkout (run dev13_1, made in pieces from a copy of the working tree):
+set by the floorplan script as it stands. Release 1.3 changes `rtl/` in
+three places, each for a failing test at the ports: the rounding of a
+table entry in `lut_builder.sv` (half up, the requirements' rule, with
+the tie clear of release 1.2 gone), the ready of the query port in
+`lut_builder.sv` (it counts the beat transferred at the present edge, not
+its own value) and the request of the ring in `ring_config.sv` (raised
+at the edge that writes the hold register; the pending flag is gone).
+Ports, register map, pipeline, latency and throughput are release 1.1's.
+The bench, the reference model and the generated cases round half up,
+and the rounding ties, built so that the two rules part, run first. The
+last bench run also runs the three tests of the repairs
+(`rounding_half_up`, `query_half_rate`, `load_run`), and every run holds
+`query_ready` high from a query's first beat to its fourth. Each of the
+three fails on the previous RTL and passes on the repaired one at 8 and
+16 MAC lanes; the whole bench passes 16 of 16 items at 8 lanes, and
+`scripts/lanes/run.sh` passes at 16 lanes, on the repaired RTL, and
+fails all 12 runs on the previous RTL at both. The seven rounding mutants
+of `scripts/rounding_mutants/run.sh`, rewritten for the half-up lines,
+are all caught. A survivor of the command's mutants on the repaired RTL,
+`staged_write = in_load` in `ring_config.sv` (a redundant second
+handshake after an idle load), got a test of its own: pairs of idle loads
+8 to 10 ring cycles apart in `load_run`, which it fails. With that bench,
+run ci_25 (`make ci` from a clean clone of faeb726) gave 100% of lines
+and branches and mutants 29 of 30 and 20 of 20, the one survivor being
+that of runs/mutants.rst (runs/rtl_repairs_1.rst).
+
+Run signoff_10 laid the repaired RTL out from one clean clone with an
+empty HOME: `make flow final` and `make -j 6 views` at 9db604d (12,418 s:
+detailed route 107 minutes, 35.3 GB), then `make signoff-checks` in the
+same clone moved to fa15431, whose changes touch no stage input (`make
+final views` rebuilt nothing there). The timing ECO needed one round on
+the detailed route's extraction (setup at SS from -13.68 to +2.13 ps,
+hold at FF +2.53 ps): 4 cells added, 1 resized and 1 moved, 13 nets
+routed clean in the first attempt in 173 s, no clock wire changed, and
+the second round found nothing to repair. The sign-off command gave
+SIGNOFF PASS with 27 groups (lock not applicable outside the checkout).
+Every own script passed, the bench at 16 MAC lanes and the
+clock-insertion step (19.9 to 20.7 ps) among them, but the floorplan
+check, which fails on the starting utilization alone (56.175% against
+56.00%; signoff/pending, row floorplan_utilization). The layout
+therefore misses one target of the requirements, and release 1.3 is not
+signed off. Release 1.1's RTL synthesized on the same machine starts at
+55.835%; most of the 140 um2 more of synthesis lie in modules whose RTL
+did not change (runs/signoff_10.rst). The clock-insertion miss of run
+dev13_1 did not recur, so its pending row is gone.
+
+Before the repairs, release 1.3's timing ECO was proved on a build of
+release 1.2's function outside the checkout (run dev13_1, made in pieces from a copy of the working tree):
 three rounds on the detailed route added 31 cells, resized 9 and moved 1,
 routed 89 nets, each route clean in its first attempt, changed no clock
 wire and took 19 minutes, against release 1.1's 144 minutes of ECO in
@@ -175,8 +233,9 @@ signed off before it: release run signoff_7 gave SIGNOFF PASS on all 28
 groups of the sign-off command that apply, and every own script passed:
 scan shift through all 16 chains of the final netlist, four-state reset on
 RTL and final netlist, the floorplan and scan check, utilization, Vt counts
-and TT leakage (runs/signoff_7.rst). The pending list holds one row,
-release 1.3's clock-insertion miss (below).
+and TT leakage (runs/signoff_7.rst); their starting utilization, 55.83%,
+also meets the restored floorplan check. The pending list holds one row,
+release 1.3's starting utilization (below).
 The release bars passed on signoff_7's build: `signoff run
 signoff/torne_sas.toml --release` gave SIGNOFF PASS with 29 groups
 (runs/signoff_7.rst, section 5); they were not run on signoff_9's.
@@ -195,22 +254,35 @@ runs/patch_2.rst, runs/eco_function.rst).
 
 Open:
 
-- Release 1.3 is not signed off. Its release run, one uninterrupted
-  `make signoff THREADS=8` from a clean checkout of the release commit with
-  the release bars, the hand-off checks and a second run of the timing ECO
-  and every later stage from the same detailed-route database, is still to
-  be made, and with it the release build's comparison of its LEF, SDCs
-  and port groups with release 1.2's (on run dev13_1's build the LEF was
-  equal, the SDCs equal but for the reference register, and the port
-  groups moved by up to 124 ps, traced for fetch_out only).
-- The clock-insertion step fails on run dev13_1's build:
-  `u_stream_loader/in_data[99]` (port `stream_data[99]`) arrives 32.2 ps
-  after core_clk's mean at SS, 30.9 ps at TT and 30.5 ps at FF, over the
-  specification's 30 ps, although the clock tree's port-register balancing
-  gave 19.3 ps on placement estimates (signoff/pending). The sign-off
-  command's own bar (44.45 ps) passes it. The release run needs a clock
-  tree whose routed port registers stay within 30 ps; no fix has been
-  tried yet.
+- Release 1.3 is not signed off: its layout (run signoff_10) misses the
+  starting utilization (below) and its sign-off is described in section
+  Status. It was built in pieces from one clean clone (flow and views at
+  the RTL's commit, the checks at a later commit whose changes touch no
+  stage input), not in one uninterrupted `make signoff`, and the release
+  bars, the read-back at 20 fF and a second run of the ECO from the same
+  detailed route were not run on it.
+- Starting utilization: the repaired RTL starts at 56.175% in the frozen
+  outline, over the requirements' 56.00% (run signoff_10;
+  signoff/pending, row floorplan_utilization). Release 1.1's RTL,
+  synthesized on the same machine, starts at 55.835%; of the 140 um2
+  more in synthesis, most lie in modules whose RTL did not change (sorter
+  0 +122, sorter 1 +64, fetch scheduler -41 um2), so the three repairs
+  themselves add little. The floorplan check fails on it in `make
+  signoff`, and CI passes it only as this listed miss
+  (`scripts/listed_misses.sh`).
+- Release 1.3's hand-off views are optimistic on one group: `make
+  handoff-check` on run signoff_10's build read the setup of `query_in`
+  0.27 ps (SS) and 0.58 ps (TT) better than flat in both modes, and
+  failed; every other group was 0.04 to 0.06 ps worse than flat. That
+  group's worst path now ends at the query port's ready flop, which the
+  repaired `query_ready` feeds from `query_valid` through logic. The cause
+  in the views' making was not traced, and `make handoff-check-load` was
+  not run (signoff/pending, row handoff_query_in).
+- Releases 1.0 to 1.2 carry the two port defects that release 1.3
+  repairs: a query source that raises valid at every second edge can
+  hang them, and a load line held high for several ring cycles delays
+  the core copy past 10 ring cycles. Release 1.2 also rounds half to
+  even, which the requirements do not allow.
 - `signoff run --release` (the release bars) has not run on release
   1.1's build; it passed on release 1.0's, whose layout and sign-off
   report signoff_9 reproduced (runs/signoff_9.rst, section 3).
@@ -225,7 +297,7 @@ Open:
   route of the block along the guides (72 minutes in signoff_7, 111 in
   signoff_9 on a slower machine). The cause of the stops is not found.
   Release 1.3's rounds route only the listed nets with every other net
-  held, which has not yet run in a release run.
+  held: in run signoff_10 one round routed 13 nets clean in 173 s.
 - In release 1.1's layout the port registers' spread is 37.1 ps in the
   clock tree's placement estimate, over the specification's 30 ps, and
   27.4 ps at sign-off; three
@@ -245,8 +317,9 @@ Open:
   log gives 18 min 43 s for its first pass; signoff_9's had not ended it at
   30 minutes), and the same commit would then give another database than
   the route along the guides gives here (section Use, Older releases).
-  Release 1.3's flow chooses no path by time; it stays listed until its
-  release run has passed.
+  Release 1.3's flow chooses no path by time (run signoff_10's ECO took
+  one round and 13 minutes), but release 1.3 is not signed off, so the
+  item stays listed.
 
 Open for release 1.2 (its ECO at commit e7cc24e):
 
@@ -290,15 +363,20 @@ The timing of this block is its own flat timing, since there is one level.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the views'
 generators on small inputs, good and broken (`make views-unit`,
-tests/cases/views), the sign-off command on the function checks (lock,
+tests/cases/views), the listed-miss filter on good and broken logs (`make
+listed-misses-fails`), the sign-off command on the function checks (lock,
 design, bench, coverage, mutants) of the one design in `rtl/`, the flow
 from synthesis through legal placement with its constraint and supply
 checks, the early sign-off on the placed database, the floorplan and scan
-check, and the four-state reset simulation. It passed from a clean clone
-with an empty HOME at commit cff2a6f, the last commit with code (run ci_23,
-1,584 s on four threads, beside run dev13_1's views), and again at d1a63c8
-(run ci_24, 1,374 s); the commit after it adds that record only. Nothing
-of more
+check, and the four-state reset simulation. The floorplan check fails on
+the repaired RTL's starting utilization; CI passes a failed floorplan item
+only when signoff/pending lists it as a row `floorplan_ITEM`
+(`scripts/listed_misses.sh`), and fails on any other item or on a log
+without a verdict. It passed from a clean clone with an empty HOME at
+commit faeb726, the last commit with code (run ci_25, 2,530 s on four
+threads, beside run signoff_10's sign-off checks); the commits after it
+change documents, records and the pending list's clock-insertion row
+only. Nothing of more
 than a few GB, `make ci` included, may run beside a detailed route of this
 block (run ci_16, started beside the detailed route of run signoff_8, took
 the memory that route needed; runs/signoff_8.rst).
@@ -310,8 +388,9 @@ corners, the six corner and mode chains side by side), then runs `signoff
 run signoff/torne_sas.toml --record` and the project's own scripts side by
 side, whatever each gives, and fails at the end if any failed; the results
 are in `build/signoff/logs`. The own scripts are the scan shift through all
-16 chains, the four-state reset on RTL and final netlist, the floorplan and
-scan check, utilization, Vt counts and TT leakage, the ECO's wire
+16 chains, the four-state reset on RTL and final netlist, the bench at 16
+MAC lanes (`scripts/lanes/run.sh`), the floorplan and scan check (it fails
+above 56.00% starting utilization), utilization, Vt counts and TT leakage, the ECO's wire
 comparison against the detailed route (`make eco-wire-compare`) and the
 clock-insertion step at SS, TT and FF, which fails when a port register is
 more than 30 ps from its clock's mean arrival (`make clock-insertion`). `make
