@@ -140,9 +140,16 @@ to 0.06 ps worse than flat, as in earlier releases
 now ends at the query port's ready flop (``u_lut_builder/ready``), which
 the repaired ready reads through an AND, an adder and a compare from
 ``query_valid``; before the repairs ``query_valid`` fed only its port flop.
-The cause inside the view's making (its derate folding, driver correction
-or clock offset for a register that is not a port register) was not
-traced in this run, and ``make handoff-check-load`` did not run. The miss
+A ``report_checks`` at TT on the final database with the flat
+constraints shows that path (slack 293.10 ps): ``query_valid`` passes two
+hold buffers (``hold16237``, ``hold13311``) and the input buffer, then an
+AO21, an OA211 and an OAI21 into the ready flop's D pin, with a slew of
+34.65 ps there and a setup time of 19.48 ps. The hold buffers came from
+the hold repair of that new short path, and they also lie ahead of
+``query_valid``'s own port flop. Which step of the view's making (its
+derate folding, the driver correction or the slews of the model session)
+gives the 0.27 to 0.58 ps was not traced, and ``make handoff-check-load``
+did not run. The miss
 stands in signoff/pending (row handoff_query_in).
 
 4. Function and CI
