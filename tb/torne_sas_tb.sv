@@ -846,12 +846,13 @@ module torne_sas_tb;
         end
     endtask
 
-    task automatic push_load();
+    // A load with no byte; again marks a repeat of the configuration just loaded
+    task automatic push_load(bit again = 1'b0);
         ring_op_t operation;
         operation.valid = 1'b0;
         operation.load = 1'b1;
         operation.idle = 1'b0;
-        operation.again = 1'b0;
+        operation.again = again;
         operation.data = '0;
         ring_ops.push_back(operation);
     endtask
@@ -1239,13 +1240,25 @@ module torne_sas_tb;
     // R3: configuration in force for each KV head
     // -------------------------------------------------------------------------
 
+    // The low offset bytes of a configuration, with an idle load on the last
+    task automatic push_idle_tail(configuration_t value, int offset);
+        ring_op_t operation;
+        for (int i = offset - 1; i >= 0; i--) begin
+            operation.valid = 1'b1;
+            operation.load = i == 0;
+            operation.idle = i == 0;
+            operation.again = 1'b0;
+            operation.data = value[8 * i +: 8];
+            ring_ops.push_back(operation);
+        end
+    endtask
+
     // The load before the idle one is sent whole, and the idle load follows offset bytes later,
     // so the chain then holds the configuration expected
     task automatic idle_load_commit(int offset, int length);
         configuration_t expected;
         configuration_t first;
         configuration_t filler;
-        ring_op_t       operation;
         int             g;
         wait_drained(20000);
         g = frame_next;
@@ -1253,14 +1266,7 @@ module torne_sas_tb;
         filler = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
         first = with_length((expected >> (8 * offset)) | (filler << (176 - 8 * offset)), length);
         push_config_bytes(first, 1'b1);
-        for (int i = offset - 1; i >= 0; i--) begin
-            operation.valid = 1'b1;
-            operation.load = i == 0;
-            operation.idle = i == 0;
-            operation.again = 1'b0;
-            operation.data = expected[8 * i +: 8];
-            ring_ops.push_back(operation);
-        end
+        push_idle_tail(expected, offset);
         while (ring_ops.size() > 0) @(negedge ring_clk);
         frames_allowed = g + 1;
         if (queries_allowed < HEADS * (g + 1)) queries_allowed = HEADS * (g + 1);
@@ -1896,7 +1902,6 @@ module torne_sas_tb;
     // first load was sampled, so that frame must take the new configuration.
     task automatic load_run(configuration_t value, int mode, int loads);
         configuration_t previous;
-        ring_op_t       operation;
         kv_group        grp;
         int             g;
         wait_drained(20000);
@@ -1904,14 +1909,7 @@ module torne_sas_tb;
         group_mode[g] = mode;
         previous = cfg_latest;
         push_config_bytes(value, 1'b1);
-        for (int i = 1; i < loads; i++) begin
-            operation.valid = 1'b0;
-            operation.load = 1'b1;
-            operation.idle = 1'b0;
-            operation.again = 1'b1;
-            operation.data = '0;
-            ring_ops.push_back(operation);
-        end
+        for (int i = 1; i < loads; i++) push_load(1'b1);
         while (ring_ops.size() >= loads) @(negedge ring_clk);
         frames_allowed = g + 1;
         queries_allowed = HEADS * (g + 1);
@@ -1935,7 +1933,6 @@ module torne_sas_tb;
     task automatic idle_load_pair(int offset);
         configuration_t first;
         configuration_t second;
-        ring_op_t       operation;
         kv_group        grp;
         int             g;
         wait_drained(20000);
@@ -1948,14 +1945,7 @@ module torne_sas_tb;
 
         push_config_bytes(first, 1'b1);
         ring_ops[ring_ops.size() - 1].idle = 1'b1;
-        for (int i = offset - 1; i >= 0; i--) begin
-            operation.valid = 1'b1;
-            operation.load = i == 0;
-            operation.idle = i == 0;
-            operation.again = 1'b0;
-            operation.data = second[8 * i +: 8];
-            ring_ops.push_back(operation);
-        end
+        push_idle_tail(second, offset);
         while (ring_ops.size() > 0) @(negedge ring_clk);
 
         frames_allowed = g + 1;
