@@ -76,3 +76,4 @@ ci_24,legal placement (make ci),8,,,77,,225.56 x 161.46,,,,,not run,not run,clea
 rtl_repairs_1,bench (three repair tests),8,,,,,,,,,,,,tests rounding_half_up query_half_rate load_run in the last bench run (sign-off takes at most 12 runs): each fails on the RTL before 9db604d and passes on the repaired RTL at 8 and 16 MAC lanes; whole bench 16 of 16 at 8 and 16 lanes on the repaired RTL and 0 of 12 runs on the old; rounding mutants 7 of 7 caught; idle-load pairs (faeb726) take the survivor staged_write = in_load
 signoff_10,layout (release 1.3 repaired RTL),8,103059,18506,,15736,225.56 x 161.46,63.02,2.1,0.0,2.5,0,0,clean clone with an empty HOME: make flow final and views at 9db604d 02:09 to 05:36 (12418 s; detailed route 6394 s 35.3 GB; ECO one round 792 s: 4 added 1 resized 1 moved 13 nets clean; Vt SLVT 1.7% RVT 66.5% TT leakage 1307.64 to 1133.17 uW); make signoff-checks at fa15431: SIGNOFF PASS 27 groups (lock N/A in the clone); own scripts PASS but floorplan FAIL on starting utilization 56.175% (over 56.00%); clock insertion 19.9 to 20.7 ps PASS
 ci_25,legal placement (make ci),8,,,,,225.56 x 161.46,56.18,,,,not run,not run,clean clone with an empty HOME at faeb726 with THREADS=4 beside run signoff_10's sign-off checks: .ci/run passed in 2530 s; bench 16 of 16; lines 663 of 663; branches 258 of 258; mutants 29 of 30 and 20 of 20; floorplan utilization 56.175% a listed miss
+ci_26,legal placement (make ci),8,,,,,225.56 x 161.46,56.18,,,,not run,not run,clean clone with an empty HOME at 8c76526 (bench loops folded into tasks) with THREADS=4: .ci/run passed in 2653 s; bench 16 of 16; lines 663 of 663; branches 258 of 258; mutants 29 of 30 and 20 of 20; scripts/lanes/run.sh at 16 lanes PASS in the working tree

@@ -163,7 +163,10 @@ from a clean clone with an empty HOME (run ci_25): design 14 of 14, bench
 by its proof there, not run again). On fa15431's bench, the sign-off run
 above also left the survivor ``'!idle' stuck at 1`` in ``ring_config.sv``,
 which faeb726's pairs take. ``.ci/run`` passed there in 2,530 s on four
-threads, beside this run's sign-off checks.
+threads, beside this run's sign-off checks. After two repeated loops of the bench were
+folded into tasks (commit 8c76526, no check changed), ``.ci/run`` passed
+again in 2,653 s with the same coverage and mutant figures (run ci_26), and
+``scripts/lanes/run.sh`` passed at 16 lanes.
 
 5. Picture
 ==========

@@ -373,10 +373,12 @@ the repaired RTL's starting utilization; CI passes a failed floorplan item
 only when signoff/pending lists it as a row `floorplan_ITEM`
 (`scripts/listed_misses.sh`), and fails on any other item or on a log
 without a verdict. It passed from a clean clone with an empty HOME at
-commit faeb726, the last commit with code (run ci_25, 2,530 s on four
-threads, beside run signoff_10's sign-off checks); the commits after it
-change documents, records and the pending list's clock-insertion row
-only. Nothing of more
+commit faeb726 (run ci_25, 2,530 s on four threads, beside run
+signoff_10's sign-off checks) and again at 8c76526, the last commit with
+code, which folds two repeated loops of the bench into tasks (run ci_26,
+2,653 s: lines 663 of 663 and mutants 29 of 30 and 20 of 20 as in ci_25;
+the bench at 16 MAC lanes passed on it as well); the commit after it adds
+that record only. Nothing of more
 than a few GB, `make ci` included, may run beside a detailed route of this
 block (run ci_16, started beside the detailed route of run signoff_8, took
 the memory that route needed; runs/signoff_8.rst).
