@@ -18,7 +18,7 @@ release 1.1's layout, built, signed off and read back from one commit
 (section 12). Release 1.1 is signed off by release run signoff_9, whose
 clean ``make signoff`` gave release run signoff_7's layout (release 1.0)
 again; release 1.1 replaces release 1.0's Liberty views (section 2.2).
-Release 1.3, release 1.2's function built from its RTL, is in work
+Release 1.3, which rounds half up and repairs two port rules, is in work
 (section 13). The open items are listed in section 14.
 
 2 Views

@@ -712,7 +712,7 @@ Merge under a scan       512 cycles                     64 cycles               
 Fetch under a scan       512 cycles                     64 cycles with credits     10.3
 Core reset length        Cleared before release         4 ``core_clk`` cycles      7.3
 Ring reset length        Cleared before release         4 ``ring_clk`` cycles      7.3
-Commit latency           10 ``ring_clk`` cycles         9.4 cycles at worst        6.1
+Commit latency           10 ``ring_clk`` cycles         8.4 cycles at worst        6.1
 Region density           65% before repair              47% to 52%                 9.2
 Static IR drop           2% per rail                    To be measured             9.4
 ======================== ============================== ========================== =========
