@@ -15,6 +15,19 @@
 # SETUP line therefore carries its late value in both places and each HOLD
 # line its early value; WIDTH and PERIOD lines are copied as they are.
 #
+# A cell can hold several arcs between the same two pins, one for each
+# condition of its other inputs (OA211x2 from B to Y: the unconditional arc
+# and three COND arcs). The flat timer times a path through every such arc
+# and keeps the worst, but after read_sdf the timer gave each of them the
+# value of the unconditional IOPATH line (seen at u_lut_builder/_17263_ on
+# signoff_10's layout at TT: 36.10 ps in place of the COND arc's 36.72 on
+# the path from query_valid to the ready flop, which made the view of
+# query_in 0.58 ps better than the layout). Every IOPATH line of such a group
+# therefore carries the group's worst values, value by value: the lowest
+# early and the highest late delay. The checks are grouped alike, by their
+# two pins with the conditions left out: a SETUP group carries its highest
+# late value, a HOLD group its highest early value.
+#
 # The flat constraints drive every input port with a buffer, whose delay
 # into the routed net OpenSTA puts on the wires that leave the port. A top
 # computes that driver's delay into the view's pin capacitance itself
@@ -38,6 +51,44 @@ import sys
 
 VALUE = re.compile(r"\(([-0-9.eE+]*):([-0-9.eE+]*):([-0-9.eE+]*)\)")
 CHECKS = ("(SETUP", "(HOLD", "(WIDTH", "(PERIOD")
+# A value, or an empty one: "()" where an arc has no such transition
+SLOT = re.compile(r"\(\)|\(([-0-9.eE+]*):([-0-9.eE+]*):([-0-9.eE+]*)\)")
+IOPATH = re.compile(r"^\(IOPATH\s+(\((?:posedge|negedge)\s+[^()\s]+\)|[^()\s]+)\s+([^()\s]+)\s")
+
+
+def parse(text):
+    """A balanced s-expression of one line as nested lists of atoms."""
+    stack = [[]]
+    for token in re.findall(r"\(|\)|[^()\s]+", text):
+        if token == "(":
+            stack.append([])
+        elif token == ")":
+            if len(stack) < 2:
+                return None
+            done = stack.pop()
+            stack[-1].append(done)
+        else:
+            stack[-1].append(token)
+    return stack[0][0] if len(stack) == 1 and len(stack[0]) == 1 else None
+
+
+def arc_key(instance, stripped):
+    """The group of an IOPATH, SETUP or HOLD line: its instance, kind and
+    pins, with conditions left out; None for any other line."""
+    if stripped.startswith("(IOPATH"):
+        match = IOPATH.match(stripped)
+        return (instance, "IOPATH", match.group(1), match.group(2)) if match else False
+    if stripped.startswith(("(SETUP", "(HOLD")):
+        tree = parse(stripped)
+        if tree is None or len(tree) < 4:
+            return False
+        specs = []
+        for spec in tree[1:-1]:
+            while isinstance(spec, list) and spec and spec[0] == "COND":
+                spec = spec[-1]
+            specs.append(repr(spec))
+        return (instance, tree[0], *specs)
+    return None
 
 
 def main():
@@ -85,14 +136,71 @@ def main():
 
     macros = [(pattern, float(early), float(late)) for pattern, early, late in args.macro]
 
+    with open(args.source) as source:
+        lines = [dividers(line) for line in source]
+
+    # Each group's worst values, value by value: [lowest early, highest late]
+    # of an IOPATH group, [highest early, highest late] of a check group
+    worst = {}
+    sizes = {}
+    instance = None
+    for number, line in enumerate(lines, 1):
+        stripped = line.lstrip()
+        if stripped.startswith("(INSTANCE"):
+            instance = stripped
+            continue
+        key = arc_key(instance, stripped)
+        if key is None:
+            continue
+        if key is False:
+            sys.exit(f"derate_sdf: line {number}: unparsed pins: {line.strip()}")
+        values = [(float(low) if low else None, float(high) if high else None)
+                  for low, typical, high in SLOT.findall(line)]
+        if not any(low is not None or high is not None for low, high in values):
+            sys.exit(f"derate_sdf: line {number}: no value: {line.strip()}")
+        sizes[key] = sizes.get(key, 0) + 1
+        if key not in worst:
+            worst[key] = [[None, None] for value in values]
+        if len(worst[key]) != len(values):
+            sys.exit(f"derate_sdf: line {number}: {len(values)} values, {len(worst[key])} on another "
+                     f"line of its pins: {line.strip()}")
+        # An empty value, or an empty early or late part, adds nothing
+        lowest = key[1] == "IOPATH"
+        for held, (low, high) in zip(worst[key], values):
+            if low is not None:
+                held[0] = low if held[0] is None else min(held[0], low) if lowest else max(held[0], low)
+            if high is not None:
+                held[1] = high if held[1] is None else max(held[1], high)
+    folded = sum(1 for size in sizes.values() if size > 1)
+
+    def number_text(value):
+        return "" if value is None else f"{value:.6f}"
+
     counts = {"cell": 0, "macro": 0, "net": 0, "check": 0, "port": 0}
     cell_type = None
-    with open(args.source) as source, open(args.target, "w") as target:
-        for number, line in enumerate(source, 1):
-            line = dividers(line)
+    instance = None
+    with open(args.target, "w") as target:
+        for number, line in enumerate(lines, 1):
             stripped = line.lstrip()
             if stripped.startswith("(CELLTYPE"):
                 cell_type = stripped.split('"')[1]
+            if stripped.startswith("(INSTANCE"):
+                instance = stripped
+            key = arc_key(instance, stripped)
+            if key:
+                # The group's worst values in place of the line's own; an
+                # empty value stays empty, as does an empty early or late part
+                group = iter(worst[key])
+
+                def worst_value(match):
+                    low, high = next(group)
+                    if match.group(0) == "()":
+                        return "()"
+                    low = number_text(low) if match.group(1) else ""
+                    high = number_text(high) if match.group(3) else ""
+                    return f"({low}:{match.group(2)}:{high})"
+
+                line = SLOT.sub(worst_value, line)
             if not VALUE.search(line):
                 target.write(line)
                 continue
@@ -166,7 +274,8 @@ def main():
         sys.exit(f"derate_sdf: no delay of a macro matched {[m[0] for m in macros]}")
     print(f"derate_sdf: {counts['cell']} cell, {counts['macro']} macro and {counts['net']} net "
           f"delay lines derated ({counts['port']} wires from ports less the top's driver), "
-          f"{counts['check']} check lines copied, to {args.target}")
+          f"{counts['check']} check lines copied, {folded} groups of lines between the same pins "
+          f"given their worst values, to {args.target}")
 
 
 if __name__ == "__main__":

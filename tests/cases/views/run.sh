@@ -54,6 +54,20 @@ if derate "$here/tiny.sdf" "$work/derated.sdf" > "$work/derate.log" 2>&1; then
     expect_line "$out" "(SETUP (posedge D) (posedge CLK) (23.000000::23.000000))"
     expect_line "$out" "(HOLD (negedge D) (posedge CLK) (6.000000::6.000000))"
     expect_line "$out" "(WIDTH (posedge CLK) (7.000000::8.000000))"
+    # arcs between the same pins, with and without a condition: each line the
+    # group's lowest early and highest late value, derated (B to Y rise
+    # 22.575133 and 26.638926, fall 32.680903 and 34.968369)
+    test "$(grep -cF "(IOPATH B Y (21.446376::27.970872) (31.046858::36.716787))" "$out")" -eq 3 \
+        || fail "the three arcs from B to Y do not all carry the group's worst values"
+    expect_line "$out" "(IOPATH A1 Y (28.136401::33.711622) (31.933577::37.268231))"
+    # checks grouped by their pins without the conditions: a setup group its
+    # highest late value, a hold group its highest early value
+    test "$(grep -cF "(posedge CLK)) (13.000000::13.000000))" "$out")" -eq 1 \
+        || fail "the conditional setup check does not carry the group's highest late value"
+    expect_line "$out" "(SETUP (posedge D) (posedge CLK) (13.000000::13.000000))"
+    expect_line "$out" "(SETUP (negedge D) (posedge CLK) (17.000000::17.000000))"
+    expect_line "$out" "(HOLD (negedge D) (posedge CLK) (5.000000::5.000000))"
+    expect_line "$out" "(HOLD (COND adacond0 (negedge D)) (COND adacond0 (posedge CLK)) (5.000000::5.000000))"
 else
     cat "$work/derate.log"
     fail "derate_sdf.py stopped on the good input"
@@ -69,6 +83,7 @@ broken_sdf() {
     fi
 }
 broken_sdf unknown_kind 's/(IOPATH A Y (10/(PORT A (10/'
+broken_sdf group_value_count 's/(24.659873::25.522187) (32.680903::33.409591)/(24.659873::25.522187)/'
 broken_sdf typical_value 's/(10.000000::20.000000)/(10.000000:15.000000:20.000000)/'
 printf 'driver stream_valid 1 1 1 1\n' > "$work/other_drivers.txt"
 broken_sdf undriven_port 's/^//' "$work/other_drivers.txt"
