@@ -109,8 +109,14 @@ its own (with several corners loaded, a fast view takes slow delays):
   (early delays times the early derate, late ones times the late derate),
   takes the top's own driver delay into each pin (``flow/driver_probe.tcl``,
   a plain view in an empty top) off the wires that leave the ports, and
-  the session reads the result back: every cell and wire delay is then the
-  flat session's, which the session checks. ``write_timing_model`` writes
+  gives every arc of a cell between the same two pins, with or without a
+  condition on the cell's other inputs, the worst value of those arcs
+  (the lowest early and the highest late delay; a flop's setup and hold
+  checks alike, the highest), since the flat timer keeps the worst arc
+  while ``read_sdf`` gives every such arc the unconditional one's value.
+  The session reads the result back, so that each path gets the delays
+  that the flat session times it with, and stops unless every cell and
+  wire arc is annotated. ``write_timing_model`` writes
   the raw view, and the session measures each output's longest and
   shortest path and the resets' paths.
 - The loads session reads the mode's constraints as signed off and
@@ -510,10 +516,10 @@ The items below stand open for integration.
   FF, port registers within 20.7 ps of the mean) and every own check but
   one: it starts at 56.175% utilization in the frozen outline, over the
   56.00% that the requirements set. Its LEF and hand-off SDCs were not
-  compared with release 1.2's. Its Liberty views read the setup of the
-  ``query_in`` group back 0.27 ps (SS) and 0.58 ps (TT) better than flat
-  timing, so a top that times release 1.3 from its views must leave
-  0.6 ps on ``query_valid`` or take the flat timing.
+  compared with release 1.2's. Its Liberty views read back 0.04 to
+  0.06 ps worse than flat on every port group in both modes at SS, TT and
+  FF, and 0.01 to 0.13 ps worse at 20 fF on every output (run
+  handoff_6).
 * Releases 1.0 to 1.2 keep the two port defects that release 1.3
   repairs. A query source that raises valid at every second edge can
   hang them, and a load line held high for several ring cycles delays
@@ -528,7 +534,8 @@ The items below stand open for integration.
   to be set; the block alone takes 1.61% on VDD and 1.69% on VSS.
 * The Liberty views of release 1.1 were read back with the hand-off's
   driver (``BUFx2_ASAP7_75t_L``) only, at 5 fF and 20 fF (runs handoff_3
-  and handoff_5; release 1.2's in handoff_5 as well); a
+  and handoff_5; release 1.2's in handoff_5 as well, release 1.3's in
+  handoff_6); a
   chip driver of another strength sees the block's input wires slightly
   differently (section 2.2). The top must set the derate of the block's
   cell to 1.0.

@@ -23,7 +23,9 @@
 #   1. The flat SDF is derated (flow/derate_sdf.py): early delays times the
 #      early derate, late ones times the late derate, the macros with their
 #      own factors, the wires from the ports less the top's own driver delay
-#      (flow/driver_probe.tcl), and read back. The timer then gives each path the delays that the flat
+#      (flow/driver_probe.tcl), every arc between the same two pins of a
+#      cell given the worst of them, and read back. The timer then gives
+#      each path the delays that the flat
 #      sign-off gives it, and every arc that write_timing_model writes carries
 #      the block's on-chip variation: a setup arc the late data delay less the
 #      early clock latency, a hold arc the late clock latency less the early
@@ -326,7 +328,7 @@ exec $python $project_dir/flow/derate_sdf.py $work/flat.sdf $work/derated.sdf \
     >@ stdout 2>@ stderr
 read_sdf $work/derated.sdf
 
-# Every cell and wire delay must now be the flat session's
+# Every cell and wire arc must now carry a derated delay
 with_output_to_variable annotation { report_annotated_delay -cell -net }
 puts $annotation
 foreach kind {"cell arcs" "internal net arcs"} {

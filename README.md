@@ -34,7 +34,8 @@ macros along the north edge (the four code macros tall, the four codebook
 macros in the north-west corner), the standard-cell area below and east of
 them. Earlier pictures are in `runs/images` under their runs' names.
 Release 1.3's figures in this README come from run signoff_10 (layout at
-commit 9db604d, checks at fa15431) and run ci_25 (commit faeb726).
+commit 9db604d, checks at fa15431), run handoff_6 (its Liberty views made
+again and read back at commit 14a1b91) and run ci_25 (commit faeb726).
 
 **Release 1.0** is commit d105ce5, built by the release run signoff_7 and
 signed off by it: **SIGNOFF PASS**, on the release bars too
@@ -117,7 +118,7 @@ as well.
 | Power | (no limit) | 80.9 mW on the workload at TT | signoff_7 |
 | Bench and coverage | every run, 90% lines and branches | 16 of 16 items, 100% and 100% | signoff_7; ci_18, f54881b |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (seed 2: 30 of 30, 18 of 20); the three survivors are taken by proofs that pass | runs/mutants.rst, 945d75a; ad08508 |
-| Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built by release 1.1's `make signoff` and read back on its build in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_4, 62a9391; handoff_3, aa361ed |
+| Hand-off views | every view from `make handoff`, read back; Liberty views no better than flat and at most 10 ps worse | Release 1.3: the 12 Liberty views of signoff_10's layout made again and read back in both modes at SS, TT and FF: pass, every port group 0.04 to 0.06 ps worse than flat, and 0.01 to 0.13 ps worse at 20 fF on every output; the read-back fails on views with a port renamed and on release 1.0's view. Release 1.1: 18 views (a late and an early Liberty view of each mode at SS, TT and FF) built by release 1.1's `make signoff` and read back on its build in both modes at the three corners: pass, every port group 0.04 to 0.06 ps worse than flat (release 1.0's views: up to 236.7 ps optimistic); the read-back fails on release 1.0's view | handoff_6, 14a1b91 (release 1.3); handoff_4, 62a9391; handoff_3, aa361ed |
 
 Release 1.2 (run patch_4, commit e7cc24e) meets every target above
 with release 1.1's figures, but for these: 103,117 placed cells, 62.88%
@@ -189,7 +190,15 @@ therefore misses one target of the requirements, and release 1.3 is not
 signed off. Release 1.1's RTL synthesized on the same machine starts at
 55.835%; most of the 140 um2 more of synthesis lie in modules whose RTL
 did not change (runs/signoff_10.rst). The clock-insertion miss of run
-dev13_1 did not recur, so its pending row is gone.
+dev13_1 did not recur, so its pending row is gone. Run handoff_6 made
+signoff_10's Liberty views again at 14a1b91, on the same layout with no
+stage rebuilt, and read them back (`make handoff handoff-check
+handoff-check-load`): every port group of both modes at SS, TT and FF is
+0.04 to 0.06 ps worse than flat at the hand-off load and 0.01 to 0.13 ps
+worse at 20 fF (runs/handoff_6.rst). The views' model session gives every
+arc of a cell between the same two pins the worst of them
+(`flow/derate_sdf.py`), as the flat timer times a path through the worst
+arc.
 
 Before the repairs, release 1.3's timing ECO was proved on a build of
 release 1.2's function outside the checkout (run dev13_1, made in pieces from a copy of the working tree):
@@ -245,7 +254,8 @@ model, the RTL, the testbench with coverage and mutants (the three
 surviving mutants are taken by proofs that pass, runs/mutants.rst), the
 constraints of both modes, the flow from synthesis to GDS, LEF, SPEF and
 Liberty views that bound the layout's port timing at SS, TT and FF in both
-modes (runs/handoff_3.rst, runs/handoff_4.rst), `make handoff` with its own checks and the
+modes (runs/handoff_3.rst, runs/handoff_4.rst; release 1.3's in
+runs/handoff_6.rst), `make handoff` with its own checks and the
 integration notes (doc/integration.rst), the Vt recovery
 (runs/vt_recovery.rst), and the static drop, which the channel straps of
 a4e5068 took from 2.009% to 1.61% on VDD (runs/ir_probe.rst), and release
@@ -259,8 +269,8 @@ Open:
   Status. It was built in pieces from one clean clone (flow and views at
   the RTL's commit, the checks at a later commit whose changes touch no
   stage input), not in one uninterrupted `make signoff`, and the release
-  bars, the read-back at 20 fF and a second run of the ECO from the same
-  detailed route were not run on it.
+  bars and a second run of the ECO from the same detailed route were not
+  run on it.
 - Starting utilization: the repaired RTL starts at 56.175% in the frozen
   outline, over the requirements' 56.00% (run signoff_10;
   signoff/pending, row floorplan_utilization). Release 1.1's RTL,
@@ -270,14 +280,6 @@ Open:
   themselves add little. The floorplan check fails on it in `make
   signoff`, and CI passes it only as this listed miss
   (`scripts/listed_misses.sh`).
-- Release 1.3's hand-off views are optimistic on one group: `make
-  handoff-check` on run signoff_10's build read the setup of `query_in`
-  0.27 ps (SS) and 0.58 ps (TT) better than flat in both modes, and
-  failed; every other group was 0.04 to 0.06 ps worse than flat. That
-  group's worst path now ends at the query port's ready flop, which the
-  repaired `query_ready` feeds from `query_valid` through logic. The cause
-  in the views' making was not traced, and `make handoff-check-load` was
-  not run (signoff/pending, row handoff_query_in).
 - Releases 1.0 to 1.2 carry the two port defects that release 1.3
   repairs: a query source that raises valid at every second edge can
   hang them, and a load line held high for several ring cycles delays
@@ -308,8 +310,9 @@ Open:
   into the pin's capacitance, so a chip driver of another strength sees
   the block's input wires slightly differently; loads other than 5 and
   20 fF were not read back (doc/integration.rst, section 2.2). At 20 fF
-  (`make handoff-check-load`, run handoff_5) both releases' views read
-  0.03 to 0.08 ps worse than flat in both modes at SS, TT and FF. The top must
+  (`make handoff-check-load`) release 1.1's and 1.2's views read 0.03 to
+  0.08 ps worse than flat in both modes at SS, TT and FF (run handoff_5),
+  release 1.3's 0.01 to 0.13 ps (run handoff_6). The top must
   set the derate of the block's cell to 1.0.
 - Release 1.1's timing ECO (at its commit) chooses its path by a
   wall-clock limit (`ECO_TIME_LIMIT`, 30 minutes): on a faster machine the
