@@ -77,3 +77,5 @@ rtl_repairs_1,bench (three repair tests),8,,,,,,,,,,,,tests rounding_half_up que
 signoff_10,layout (release 1.3 repaired RTL),8,103059,18506,,15736,225.56 x 161.46,63.02,2.1,0.0,2.5,0,0,clean clone with an empty HOME: make flow final and views at 9db604d 02:09 to 05:36 (12418 s; detailed route 6394 s 35.3 GB; ECO one round 792 s: 4 added 1 resized 1 moved 13 nets clean; Vt SLVT 1.7% RVT 66.5% TT leakage 1307.64 to 1133.17 uW); make signoff-checks at fa15431: SIGNOFF PASS 27 groups (lock N/A in the clone); own scripts PASS but floorplan FAIL on starting utilization 56.175% (over 56.00%); clock insertion 19.9 to 20.7 ps PASS
 ci_25,legal placement (make ci),8,,,,,225.56 x 161.46,56.18,,,,not run,not run,clean clone with an empty HOME at faeb726 with THREADS=4 beside run signoff_10's sign-off checks: .ci/run passed in 2530 s; bench 16 of 16; lines 663 of 663; branches 258 of 258; mutants 29 of 30 and 20 of 20; floorplan utilization 56.175% a listed miss
 ci_26,legal placement (make ci),8,,,,,225.56 x 161.46,56.18,,,,not run,not run,clean clone with an empty HOME at 8c76526 (bench loops folded into tasks) with THREADS=4: .ci/run passed in 2653 s; bench 16 of 16; lines 663 of 663; branches 258 of 258; mutants 29 of 30 and 20 of 20; scripts/lanes/run.sh at 16 lanes PASS in the working tree
+handoff_6,hand-off views of signoff_10's layout made again,8,,,,,,,,,,,,views of signoff_10's final layout made again in its clone with flow/derate_sdf.py giving every arc between the same two pins of a cell the group's worst value: at 14a1b91 make -j 6 final views 821 s (no stage rebuilt) then make handoff handoff-check PASS (every group in both modes at SS TT FF 0.04 to 0.06 ps worse than flat; signoff_10's first views had query_in setup 0.27 ps SS and 0.58 ps TT optimistic) and make handoff-check-load PASS (20 fF; 0.01 to 0.13 ps worse) and handoff-check-fails handoff-sdc-fails PASS; repeated at a49b95c with THREADS=4: the 12 views byte for byte the same and both tables the same
+ci_27,legal placement (make ci),8,,,,,225.56 x 161.46,56.18,,,,not run,not run,clean clone with an empty HOME at a49b95c with THREADS=4 beside run handoff_6's repeat: .ci/run passed in 2232 s; views-unit PASS with the conditional-arc cases; bench 16 of 16; lines 663 of 663; branches 258 of 258; mutants 29 of 30 and 20 of 20; floorplan utilization 56.175% a listed miss
